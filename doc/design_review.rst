@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by readers who had no
+part in it. Each finding below was shown with a concrete failing case. The
+table gives the case, its severity, the change to the plan and the testbench
+run or layout run that covers it. Testbench runs are named as in the test
+plan (tb/README.rst); layout runs are recorded in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A registered valid/ready drain stream drops or repeats up to four
+       items in flight when the decision unit lowers ready for one partition.
+     - high
+     - The drain uses credits (8 per partition) and the top's receive FIFO
+       is at least as deep as the credit loop.
+     - run ``thresh_zero``: every metric offered, reports compared with the
+       model
+   * - R2
+     - Positions beyond ``WIN_LEN`` were never cleared and saturated over
+       windows; a ``WIN_LEN`` changed at a close divided a 64-position floor
+       sum by the new value.
+     - high
+     - Each window latches its configuration when it opens; the drain reads
+       and clears all 64 positions and offers those below the window's
+       ``WIN_LEN``.
+     - run ``windows``
+   * - R3
+     - In the later revision, gating only the store write leaves the floor
+       sums counting positions beyond ``WIN_LEN``.
+     - medium
+     - The floor-sum update uses the store's write-enable net, so one gate
+       removes both.
+     - the later revision's bench run with positions beyond ``WIN_LEN``
+       (not built yet)
+   * - R4
+     - A ``RUN`` rise during a drain cleared positions before they were
+       read; a rise inside a sequence packet left a candidate half loaded.
+     - medium
+     - A rise waits for the drain, the report write-out and the end of the
+       packet, and shows as pending in ``CORE_STATUS``.
+     - run ``run_control``
+   * - R5
+     - ``RUN`` set at position 40 gave a 24-position first window divided by
+       64, so noise was reported.
+     - medium
+     - The first window opens at the first position decrease after the rise.
+     - run ``run_control``
+   * - R6
+     - Single records dropped at a full FIFO left peaks without their
+       end-of-window record.
+     - medium
+     - A window is written whole or not at all; one entry is kept for an
+       end-of-window record with the overflow flag and dropped count.
+     - run ``fifo_overflow``
+   * - R7
+     - The first AHB transfer after ``hresetn`` was answered from reset values
+       while the port logic was still in reset.
+     - high
+     - The address phase is captured by flip-flops that the synchronized
+       reset does not hold, and ``ahb_hreadyout`` stays low until the port
+       logic is out of reset.
+     - run ``reset_host``
+   * - R8
+     - Channel registers clocked late by the partition's insertion delay
+       needed about 15,000 hold buffers and left little setup margin on the
+       longest hop.
+     - high
+     - The top drives each partition's ``clk`` pin early by the latency in
+       the partition's timing view; hops over about 250 um get a register.
+     - flat timing at SS and FF with the top's hold-buffer count (not run yet)
+   * - R9
+     - A 590 ps logic budget ignored the scan flip-flop's clock-to-output and
+       the skew of gated branches.
+     - high
+     - Stages are pipelined to about 480 ps of logic and wire at placement.
+     - placed timing at SS at both levels (runs/)
+   * - R10
+     - The four symbol-buffer SRAMs (2.9 W/mm2) would drop about 2.3% under
+       them, above a 1.5% top share.
+     - medium
+     - 0.6% to a partition and 1.9% to the top, with a top grid to M9 fed at
+       the SoC's connection points.
+     - IR at both levels (not run yet)
+   * - R11
+     - Five top chains and eight partition chains cannot hold the flip-flops
+       at 1,500 a chain.
+     - medium
+     - Chains are counted from the first synthesis: 10 a partition, 8 for
+       ``clk`` and 1 for ``hclk`` at the top.
+     - scan shift simulation and the chain-length check (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With ``WIN_LEN`` 16 and a close at position 40, the partitions offer
+       only positions 0 to 15, so a sequencer waiting for the drain to pass
+       position 40 never resumes; taking the last offered metric as the end
+       lets a clear erase a new update.
+     - high
+     - Each partition reports ``dr_progress`` (positions read and cleared,
+       0 to 64) and ``dr_busy``; the sequencer waits on these from all four
+       partitions.
+     - run ``windows``
+   * - S2
+     - An AHB write in its data phase when ``hresetn`` fell was performed
+       after the reset with the new data; a random captured-valid bit at
+       power-up did the same.
+     - high
+     - The captured-valid flip-flop is cleared at every ``hclk`` edge at
+       which the ``hresetn`` pin is low, which also drives
+       ``ahb_hreadyout`` high.
+     - runs ``reset_host`` and ``reset_min``
+   * - S3
+     - After a reset of one domain alone the host registers and the core's
+       configuration disagreed.
+     - medium
+     - After either reset the host sends its complete configuration once
+       both sides are out of reset; the core stays stopped until it arrives.
+     - runs ``reset_core`` and ``reset_host``
+   * - S4
+     - The reserved FIFO entry covered only the first dropped window; a
+       window dropped with no free entry was never reported.
+     - medium
+     - With no free entry nothing is written and the dropped count grows;
+       the next end-of-window record written carries the flag and count.
+     - run ``fifo_overflow``
