@@ -44,9 +44,9 @@ both clocks must run while a reset is applied.
 
 Minimum reset lengths, with both clocks running:
 
-* ``rst_n`` low for at least 16 ``clk`` periods and at least 4 ``hclk``
+* ``rst_n`` low for at least 16 ``clk`` periods and at least 6 ``hclk``
   periods.
-* ``hresetn`` low for at least 4 ``hclk`` periods and at least 8 ``clk``
+* ``hresetn`` low for at least 6 ``hclk`` periods and at least 8 ``clk``
   periods.
 
 These lengths cover the synchronizers on both sides, the partition reset
@@ -301,7 +301,7 @@ each candidate ``c`` with sequence ``s_c`` gets an energy ``E``. For group
 
 * ``yI = a*I + b*Q`` and ``yQ = a*Q - b*I``, with ``a = 1 - 2*b0`` and
   ``b = 1 - 2*b1`` of symbol ``s_c[k]`` (the product with the conjugate).
-* ``GI = sum over i of yI`` and ``GQ = sum over i of yQ``, exactly (21 bits).
+* ``GI = sum over i of yI`` and ``GQ = sum over i of yQ``, exactly (22 bits, since 16 x 2^16 = 2^20 needs a sign bit above it).
 * ``A = sum over g of (GI^2 + GQ^2)``, exactly (48 bits).
 * ``E = min(A >> SCALE, 2^24 - 1)``.
 
@@ -428,7 +428,6 @@ port                dir    bits          description
 ``ld_data``         in     32            16 symbols, symbol ``i`` in bits ``2*i+1:2*i``
 ``cfg_win_len``     in     7             ``WIN_LEN`` of the open window, 1 to 64
 ``cfg_scale``       in     5             ``SCALE`` of the open window
-``cfg_run``         in     1             high while the core runs
 ``cfg_clear``       in     1             pulse: clear every store word and floor sum
 ``cfg_close``       in     1             pulse: the window closes, start the drain
 ``dr_valid``        out    1             drain item valid

@@ -37,7 +37,7 @@ candidates                        96          4 partitions x 8 lanes x 3 slots
 replay per antenna-symbol         216 cycles  3 slots x 72 beats
 budget per antenna-symbol         251 cycles  48,195 / 192
 SRAMs                             45          top 4 + 1, partitions 4 x (8 + 2)
-group sum ``GI``, ``GQ``          21 bits     16 terms of 17 bits
+group sum ``GI``, ``GQ``          22 bits     16 terms of 17 bits, up to 2^20
 pass energy ``A``                 48 bits     72 x (2 x 2^40)
 metric                            24 bits     saturating
 floor sum                         30 bits     64 positions x (2^24 - 1) < 2^30

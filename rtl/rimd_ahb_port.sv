@@ -1,0 +1,91 @@
+module rimd_ahb_port (
+  input  logic        hclk,
+  input  logic        hresetn,
+  input  logic        host_rst_n,
+
+  input  logic        ahb_hsel,
+  input  logic [11:0] ahb_haddr,
+  input  logic [1:0]  ahb_htrans,
+  input  logic        ahb_hwrite,
+  input  logic [2:0]  ahb_hsize,
+  input  logic [31:0] ahb_hwdata,
+  input  logic        ahb_hready,
+  output logic        ahb_hreadyout,
+  output logic        ahb_hresp,
+  output logic [31:0] ahb_hrdata,
+
+  output logic        bus_valid,
+  output logic        bus_write,
+  output logic [9:0]  bus_addr,
+  output logic [31:0] bus_wdata,
+  input  logic        bus_error,
+  input  logic [31:0] bus_rdata
+);
+
+  logic        capture_valid_q;
+  logic        capture_write_q;
+  logic [9:0]  capture_addr_q;
+  logic        error_q;
+  logic [31:0] rdata_q;
+  logic        accept;
+  logic        unused_bits;
+
+  // only word accesses are defined, and busy and idle look alike
+  assign unused_bits = ^{ahb_hsize, ahb_haddr[1:0], ahb_htrans[0]};
+
+  assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
+
+  // the access is made at the first edge with the port logic out of reset
+  assign bus_valid = capture_valid_q & ~error_q & host_rst_n;
+  assign bus_write = capture_write_q;
+  assign bus_addr  = capture_addr_q;
+  assign bus_wdata = ahb_hwdata;
+
+  // address phase
+  // The captured-valid flop is cleared by the hresetn pin itself and by nothing
+  // else at reset, so an address phase in the first cycle after the pin rises
+  // is held until the synchronized reset releases the logic behind the port.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      capture_valid_q <= 1'b0;
+    end else if (accept) begin
+      capture_valid_q <= 1'b1;
+    end else if (bus_valid & ~bus_error) begin
+      capture_valid_q <= 1'b0;
+    end else if (capture_valid_q & error_q) begin
+      capture_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      capture_write_q <= ahb_hwrite;
+      capture_addr_q  <= ahb_haddr[11:2];
+    end
+  end
+
+  // error response, first cycle with hreadyout low, second with it high
+  always_ff @(posedge hclk) begin
+    if (!host_rst_n) begin
+      error_q <= 1'b0;
+    end else if (bus_valid & bus_error) begin
+      error_q <= 1'b1;
+    end else if (~capture_valid_q) begin
+      error_q <= 1'b0;
+    end
+  end
+
+  // read data
+  always_ff @(posedge hclk) begin
+    if (bus_valid & ~bus_error & ~capture_write_q) begin
+      rdata_q <= bus_rdata;
+    end else begin
+      rdata_q <= 32'h0;
+    end
+  end
+
+  assign ahb_hreadyout = ~capture_valid_q;
+  assign ahb_hresp     = error_q;
+  assign ahb_hrdata    = rdata_q;
+
+endmodule
