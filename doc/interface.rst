@@ -45,7 +45,7 @@ both clocks must run while a reset is applied.
 Minimum reset lengths, with both clocks running:
 
 * ``rst_n`` low for at least 16 ``clk`` periods and at least 6 ``hclk``
-  periods.
+  periods, which is 18 ``clk`` periods at the ``func`` frequencies.
 * ``hresetn`` low for at least 6 ``hclk`` periods and at least 8 ``clk``
   periods.
 

@@ -36,7 +36,7 @@ module rimd_ahb_port (
   assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
   // the access is made at the first edge with the port logic out of reset
-  assign bus_valid = capture_valid_q & ~error_q & host_rst_n;
+  assign bus_valid = capture_valid_q & host_rst_n;
   assign bus_write = capture_write_q;
   assign bus_addr  = capture_addr_q;
   assign bus_wdata = ahb_hwdata;
@@ -50,9 +50,7 @@ module rimd_ahb_port (
       capture_valid_q <= 1'b0;
     end else if (accept) begin
       capture_valid_q <= 1'b1;
-    end else if (bus_valid & ~bus_error) begin
-      capture_valid_q <= 1'b0;
-    end else if (capture_valid_q & error_q) begin
+    end else if (bus_valid) begin
       capture_valid_q <= 1'b0;
     end
   end
@@ -68,10 +66,8 @@ module rimd_ahb_port (
   always_ff @(posedge hclk) begin
     if (!host_rst_n) begin
       error_q <= 1'b0;
-    end else if (bus_valid & bus_error) begin
-      error_q <= 1'b1;
-    end else if (~capture_valid_q) begin
-      error_q <= 1'b0;
+    end else begin
+      error_q <= bus_valid & bus_error;
     end
   end
 
@@ -85,7 +81,7 @@ module rimd_ahb_port (
   end
 
   assign ahb_hreadyout = ~capture_valid_q;
-  assign ahb_hresp     = error_q;
+  assign ahb_hresp     = (bus_valid & bus_error) | error_q;
   assign ahb_hrdata    = rdata_q;
 
 endmodule

@@ -411,10 +411,10 @@ module rimd_decision
   assign window_count = window_q;
 
   // checks
-  floor_kind: assert property (@(posedge clk) disable iff (!core_rst_n) pop_floor |-> !head_kind);
-  metric_kind: assert property (@(posedge clk) disable iff (!core_rst_n) pop_metric |-> head_kind);
-  metric_place: assert property (@(posedge clk) disable iff (!core_rst_n)
+  floor_kind: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) pop_floor |-> !head_kind);
+  metric_kind: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) pop_metric |-> head_kind);
+  metric_place: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1)
     pop_metric |-> (head_cand == 7'(GROUP) * {5'd0, part_q} + {2'd0, item_q}) && (head_pos == pos_q));
-  start_idle: assert property (@(posedge clk) disable iff (!core_rst_n) start |-> state_q == ST_IDLE);
+  start_idle: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1) start |-> state_q == ST_IDLE);
 
 endmodule

@@ -42,7 +42,7 @@ module rimd_drain_rx #(
     end
   end
 
-  no_overrun: assert property (@(posedge clk) disable iff (!rst_n) !(push & full & ~pop));
-  no_underrun: assert property (@(posedge clk) disable iff (!rst_n) !(pop & empty));
+  no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & full & ~pop));
+  no_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop & empty));
 
 endmodule
