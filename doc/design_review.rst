@@ -97,8 +97,8 @@ First review
      - Five top chains and eight partition chains cannot hold the flip-flops
        at 1,500 a chain.
      - medium
-     - Chains are counted from the first synthesis: 10 a partition, 8 for
-       ``clk`` and 1 for ``hclk`` at the top.
+     - Chains are counted from the first synthesis: 12 a partition (16,424
+       flip-flops), 9 for ``clk`` and 1 for ``hclk`` at the top.
      - scan shift simulation and the chain-length check (not run yet)
 
 Second review

@@ -151,13 +151,13 @@ port               dir    bits  description
 ``irq``            out    1     level interrupt, ``hclk`` domain
 ``scan_en``        in     1     scan shift enable
 ``test_mode``      in     1     test mode, 1 in the ``shift`` mode
-``scan_in``        in     49    scan chain inputs
-``scan_out``       out    49    scan chain outputs
+``scan_in``        in     58    scan chain inputs
+``scan_out``       out    58    scan chain outputs
 =================  =====  ====  ============================================
 
-Scan chains 0 to 39 pass through the partitions (partition ``k`` holds chains
-``10*k`` to ``10*k+9``), chains 40 to 47 hold the top's ``clk`` flip-flops and
-chain 48 the ``hclk`` flip-flops. In the RTL the scan outputs are 0. The
+Scan chains 0 to 47 pass through the partitions (partition ``k`` holds chains
+``12*k`` to ``12*k+11``), chains 48 to 56 hold the top's ``clk`` flip-flops and
+chain 57 the ``hclk`` flip-flops. In the RTL the scan outputs are 0. The
 chains are stitched in the layout.
 
 Sample stream
@@ -440,8 +440,8 @@ port                dir    bits          description
 ``dr_busy``         out    1             drain or clear in progress
 ``scan_en``         in     1             scan shift enable
 ``test_mode``       in     1             test mode
-``scan_in``         in     10            scan chain inputs
-``scan_out``        out    10            scan chain outputs
+``scan_in``         in     12            scan chain inputs
+``scan_out``        out    12            scan chain outputs
 ==================  =====  ============  ===========================================================
 
 Broadcast

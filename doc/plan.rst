@@ -195,8 +195,9 @@ Test
 ----
 
 Full scan uses every functional flip-flop, with separate chains for ``clk``
-and ``hclk`` of at most 1,500 flip-flops each: 10 chains a partition, 8
-``clk`` chains and 1 ``hclk`` chain at the top. The ``shift`` mode holds
+and ``hclk`` of at most 1,500 flip-flops each. The first synthesis gave
+16,424 flip-flops in a partition, so it has 12 chains of about 1,370, and
+the top has 9 ``clk`` chains and 1 ``hclk`` chain. The ``shift`` mode holds
 ``scan_en`` and ``test_mode`` at 1. Spare-cell clusters are placed near the
 store write control in each partition and near the decision unit's threshold
 logic, for the two changes planned after netlist freeze.

@@ -9,8 +9,8 @@ package rimd_pkg;
   localparam int CANDIDATES = PARTS * LANES * SLOTS;
 
   // scan chains
-  localparam int PART_CHAINS = 10;
-  localparam int TOP_CLK_CHAINS = 8;
+  localparam int PART_CHAINS = 12;
+  localparam int TOP_CLK_CHAINS = 9;
   localparam int TOP_HCLK_CHAINS = 1;
   localparam int CHAINS = PARTS * PART_CHAINS + TOP_CLK_CHAINS + TOP_HCLK_CHAINS;
 

@@ -99,8 +99,8 @@ module rimd_tb;
   wire irq;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [48:0] scan_in = '0;
-  wire [48:0] scan_out;
+  logic [rimd_pkg::CHAINS-1:0] scan_in = '0;
+  wire [rimd_pkg::CHAINS-1:0] scan_out;
 
   // single slave, so the bus ready is the slave's own
   assign ahb_hready = ahb_hreadyout;

@@ -819,7 +819,7 @@ def case_ingress_errors():
     case.write(rm.CTRL, 0xFFFFFFFE)
     for address in (rm.SCALE, rm.THRESH, rm.IRQ_EN, rm.CTRL):
         case.read(address)
-    for value, stored in ((0, 1), (1, 1), (64, 64), (65, 64), (127, 64), (37, 37)):
+    for value, stored in ((0, 1), (1, 1), (64, 64), (65, 64), (68, 64), (127, 64), (37, 37)):
         case.write(rm.WIN_LEN, value)
         case.read(rm.WIN_LEN, stored)
     case.sync()

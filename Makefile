@@ -1,0 +1,300 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+ROOT := $(CURDIR)
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+STAMP := $(PYTHON) scripts/stamp.py
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+include flow/common/asap7.mk
+include tools/tools.mk
+
+json_files = $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+json_top = $(shell $(PYTHON) -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' $(1))
+
+.PHONY: all help lint bench synth floorplan place cts route views equiv early signoff clean-build tools-versions
+all: lint
+
+help:
+	@echo "make lint | bench | synth-corr | floorplan-corr | place-corr | views-corr | equiv-corr"
+	@echo "make early-corr | signoff-corr | check-floorplan | check-slvt | check-selftest"
+	@echo "make synth LEVEL=rimd_corr (and floorplan, place, cts, route, views, equiv, early)"
+
+tools-versions:
+	@$(TOOL_VERSIONS)
+
+# testbench
+
+BENCH_LIST ?= tb/rimd_tb.f
+BENCH_TOP ?= rimd_tb
+BENCH_TESTS ?= workload
+SEED ?= 1
+
+bench:
+	@mkdir -p $(BUILD)/bench
+	@for test in $(BENCH_TESTS); do \
+	  echo "bench $$test, seed $(SEED)"; \
+	  ( $(call sim_cmd,$(BENCH_LIST),$(BENCH_TOP),$(SEED),+test=$$test +seed=$(SEED),$(BUILD)/bench/$$test.log) ) || exit 1; \
+	done
+
+# levels
+#
+# Every level L has designs/L.json, constraints/L.func.sdc and L.shift.sdc,
+# flow/L/config.mk and signoff/L.toml, and builds into build/L. Stage
+# targets are STAGE-L and STAGE-SHORT (synth-corr), or STAGE LEVEL=L. Each
+# stage keeps a stamp with the hash of its inputs in build/L/stamps and is
+# redone only when that hash changes.
+
+LEVELS := rimd_corr
+rimd_corr_MACROS := fakeram7_256x32 fakeram_256x128
+-include flow/rimd_top/rimd_top.mk
+
+# lint of every level's RTL
+
+LINT_MODELS ?= $(wildcard tb/models/*.v)
+
+lint: $(addprefix lint-,$(LEVELS))
+
+lint-%: FORCE
+	@mkdir -p $(BUILD)/lint
+	@echo "lint $*"
+	@$(call lint_cmd,$(call json_top,designs/$*.json),$(call json_files,designs/$*.json),$(LINT_MODELS)) \
+	  > $(BUILD)/lint/$*.log 2>&1 || { cat $(BUILD)/lint/$*.log; exit 1; }
+
+define LEVEL_RULES
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_STAMPS := $(BUILD)/$(1)/stamps
+$(1)_FILES = $$(call json_files,designs/$(1).json)
+$(1)_SDC := constraints/$(1).func.sdc
+$(1)_SHIFT_SDC := constraints/$(1).shift.sdc
+$(1)_VT ?= LVT RVT SLVT
+$(1)_CLOCKS ?= clk
+$(1)_MACROS ?=
+$(1)_SS_LIBS = $$(call vt_libs,SS,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$$(call macro_lib,$$(macro)))
+$(1)_NETLIST := $(BUILD)/$(1)/synth/$(1).v
+$(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc.tcl
+$(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl)) flow/common/scan_swap.tcl
+$(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl)) \
+	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
+$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,cts.tcl))
+$(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_route.tcl))
+$(1)_WORK := $(ROOT)/$(BUILD)/$(1)/orfs
+$(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
+$(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_VARS)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1)
+.PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) views-$(2) equiv-$(2) early-$(2) signoff-$(2)
+
+synth-$(2): synth-$(1)
+floorplan-$(2): floorplan-$(1)
+place-$(2): place-$(1)
+cts-$(2): cts-$(1)
+route-$(2): route-$(1)
+views-$(2): views-$(1)
+equiv-$(2): equiv-$(1)
+early-$(2): early-$(1)
+signoff-$(2): signoff-$(1)
+
+# synthesis
+
+$$($(1)_STAMPS)/synth.hash: FORCE
+	@$(STAMP) $$@ $$($(1)_FILES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk \
+	  --text "$$($(1)_VT) | $$(SYNTH_DONT_USE) | $$($(1)_SS_LIBS)"
+
+$$($(1)_NETLIST): $$($(1)_STAMPS)/synth.hash
+	@mkdir -p $$(@D)/reports
+	@echo "synthesis of $(1)"
+	$$(call synth_cmd,$(1),$$($(1)_FILES),$$($(1)_SDC),$$($(1)_SS_LIBS),$$@,$$(@D)/reports)
+	$$(call counts_cmd,$$@,$(1),$$($(1)_SS_LIBS),$$(@D)/reports/counts.rpt)
+	@grep -i "total\|cells" $$(@D)/reports/counts.rpt | tail -3
+
+synth-$(1): $$($(1)_NETLIST)
+
+# floorplan, placement, clock tree and routing in the stock flow
+
+$$($(1)_STAMPS)/floorplan.hash: $$($(1)_STAMPS)/synth.hash FORCE
+	@$(STAMP) $$@ $$< $$($(1)_STAGE_FILES) $$($(1)_FLOORPLAN_FILES) $$($(1)_SDC) --text "$(THREADS)"
+
+$$($(1)_DIR)/floorplan.done: $$($(1)_STAMPS)/floorplan.hash $$($(1)_NETLIST)
+	@mkdir -p $$($(1)_RESULTS)
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	cp $$($(1)_SDC) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$($(1)_ORFS) do-1_synth do-floorplan > $$($(1)_DIR)/floorplan.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/floorplan.log; exit 1; }
+	touch $$@
+
+floorplan-$(1): $$($(1)_DIR)/floorplan.done
+
+$$($(1)_STAMPS)/place.hash: $$($(1)_STAMPS)/floorplan.hash FORCE
+	@$(STAMP) $$@ $$< $$($(1)_STAGE_FILES) $$($(1)_PLACE_FILES)
+
+$$($(1)_DIR)/placed.def: $$($(1)_STAMPS)/place.hash $$($(1)_DIR)/floorplan.done
+	$$($(1)_ORFS) do-place > $$($(1)_DIR)/place.log 2>&1 || { tail -20 $$($(1)_DIR)/place.log; exit 1; }
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/placed_report.tcl RUN_LOG_NAME_STEM=3_report \
+	  LEVEL_DIR=$(ROOT)/$$($(1)_DIR) LEVEL_SDC=$(ROOT)/$$($(1)_SDC) > /dev/null
+	@test -s $$@
+	@cat $$($(1)_DIR)/placed_summary.rpt
+
+place-$(1): $$($(1)_DIR)/placed.def
+
+$$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place.hash FORCE
+	@$(STAMP) $$@ $$< $$($(1)_STAGE_FILES) $$($(1)_CTS_FILES) $$($(1)_SHIFT_SDC)
+
+$$($(1)_DIR)/cts.done: $$($(1)_STAMPS)/cts.hash $$($(1)_DIR)/placed.def
+	$$($(1)_ORFS) do-cts > $$($(1)_DIR)/cts.log 2>&1 || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
+	touch $$@
+
+cts-$(1): $$($(1)_DIR)/cts.done
+
+$$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/cts.hash FORCE
+	@$(STAMP) $$@ $$< $$($(1)_STAGE_FILES) $$($(1)_ROUTE_FILES)
+
+$$($(1)_DIR)/route.done: $$($(1)_STAMPS)/route.hash $$($(1)_DIR)/cts.done
+	$$($(1)_ORFS) do-route > $$($(1)_DIR)/route.log 2>&1 || { tail -20 $$($(1)_DIR)/route.log; exit 1; }
+	touch $$@
+
+route-$(1): $$($(1)_DIR)/route.done
+
+# views for the next level up, one corner a session
+
+views-$(1): $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1)_ss.lib $$($(1)_DIR)/views/$(1)_ff.lib
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/placed.def
+	@mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+	  CORNER=WC VIEW_KIND=lef VIEW_DB=3_place.odb VIEW_DIR=$(ROOT)/$$(@D) > /dev/null
+
+# the timing views would count the driving cell of the clock port into
+# every arc, so they are written from a copy of the SDC without it
+$$($(1)_DIR)/views/$(1).views.sdc: $$($(1)_STAMPS)/synth.hash
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$@
+
+$$($(1)_DIR)/views/$(1)_ss.lib: $$($(1)_DIR)/placed.def $$($(1)_DIR)/views/$(1).views.sdc
+	@mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ss \
+	  CORNER=WC VIEW_KIND=ss VIEW_DB=3_place.odb VIEW_DIR=$(ROOT)/$$(@D) VIEW_SDC=$(ROOT)/$$($(1)_DIR)/views/$(1).views.sdc > /dev/null
+
+$$($(1)_DIR)/views/$(1)_ff.lib: $$($(1)_DIR)/placed.def $$($(1)_DIR)/views/$(1).views.sdc
+	@mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ff \
+	  CORNER=BC VIEW_KIND=ff VIEW_DB=3_place.odb VIEW_DIR=$(ROOT)/$$(@D) VIEW_SDC=$(ROOT)/$$($(1)_DIR)/views/$(1).views.sdc > /dev/null
+
+# equivalence of the synthesized and the placed netlist with the RTL
+# The check runs in the real folder behind the build link, with its inputs
+# one folder below. The placed netlist has its scan chains stitched, so the
+# check holds scan_en low and leaves the scan outputs out on both sides.
+
+equiv-$(1): $$($(1)_DIR)/equiv/synth.pass $$($(1)_DIR)/equiv/placed.pass
+
+$$($(1)_DIR)/equiv/synth.pass: $$($(1)_NETLIST)
+	@rm -rf $$(@D)/synth && mkdir -p $$(@D)/synth/in
+	cp $$< $$(@D)/synth/in/net.v
+	cp -r $$(<D)/reports/stages $$(@D)/synth/in/stages
+	$$(call equiv_ref_cmd,$(1),$$($(1)_FILES),$$($(1)_SS_LIBS),$$(@D)/synth/in/ref.v,)
+	$$(call equiv_job,$(1),$$($(1)_SS_LIBS),$$($(1)_CLOCKS),) > $$(@D)/synth/job.yaml
+	$$(call equiv_cmd,$$$$(realpath $$(@D))/synth,job.yaml) > $$(@D)/synth/run.log 2>&1 \
+	  || { tail -20 $$(@D)/synth/run.log; exit 1; }
+	@tail -3 $$(@D)/synth/run.log
+	touch $$@
+
+$$($(1)_DIR)/equiv/placed.pass: $$($(1)_DIR)/placed.def
+	@rm -rf $$(@D)/placed && mkdir -p $$(@D)/placed/in
+	$(PYTHON) scripts/drop_ports.py $$($(1)_DIR)/placed.v $$(@D)/placed/in/net.v scan_out
+	cp -r $$($(1)_DIR)/synth/reports/stages $$(@D)/placed/in/stages
+	$$(call equiv_ref_cmd,$(1),$$($(1)_FILES),$$($(1)_SS_LIBS),$$(@D)/placed/in/ref.v,scan_out)
+	$$(call equiv_job,$(1),$$($(1)_SS_LIBS),$$($(1)_CLOCKS),scan_en: 0) > $$(@D)/placed/job.yaml
+	$$(call equiv_cmd,$$$$(realpath $$(@D))/placed,job.yaml) > $$(@D)/placed/run.log 2>&1 \
+	  || { tail -20 $$(@D)/placed/run.log; exit 1; }
+	@tail -3 $$(@D)/placed/run.log
+	touch $$@
+
+# sign-off before routing, and whole
+
+early-$(1): $$($(1)_DIR)/placed.def
+	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1).early --early $$($(1)_DIR)/placed.def
+
+signoff-$(1):
+	signoff run signoff/$(1).toml -j $(THREADS)
+endef
+
+# a stamp's recipe always runs, and rewrites the stamp only on a new hash
+FORCE:
+
+$(foreach level,$(LEVELS),$(eval $(call LEVEL_RULES,$(level),$(patsubst rimd_%,%,$(level)))))
+
+# floorplan and Vt checks on each placed level
+
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
+rimd_corr_CHECK_ARGS := --utilization 56 --pin-side north --top-layer M5 --scan-chains 12 --scan-limit 1500
+check_floorplan_cmd = $(PYTHON) scripts/check_floorplan.py $(1) --config $(2) $(addprefix --lef ,$(KIT_LEFS) $(3))
+
+.PHONY: check-floorplan check-slvt check-selftest $(addprefix check-floorplan-,$(LEVELS)) $(addprefix check-slvt-,$(LEVELS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+check-slvt: $(addprefix check-slvt-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/placed.def ; \
+	$$(call check_floorplan_cmd,$$<,flow/$(level)/config.mk,$$($(level)_LEFS)) $$($(level)_CHECK_ARGS) \
+	--level $(level) --pending signoff/pending))
+$(foreach level,$(LEVELS),$(eval check-slvt-$(level): $(BUILD)/$(level)/placed.def ; \
+	$$(PYTHON) scripts/slvt_share.py $(BUILD)/$(level)/synth/$(level).v && $$(PYTHON) scripts/slvt_share.py $$<))
+
+# Each check must fail on its bad case in tests/cases and on an input that
+# is missing, with the exit code that it gives for each.
+expect_exit = status=0; $(2) > $(BUILD)/checks/$(3).log 2>&1 || status=$$?; \
+	if [ $$status -eq $(1) ]; then echo "$(3): failed as expected ($$status)"; \
+	else cat $(BUILD)/checks/$(3).log; echo "$(3): exit $$status, $(1) expected"; exit 1; fi
+
+check-selftest:
+	@mkdir -p $(BUILD)/checks
+	@$(call expect_exit,1,$(call check_floorplan_cmd,tests/cases/floorplan/bad_floorplan.def,\
+	  tests/cases/floorplan/config.mk) $(rimd_corr_CHECK_ARGS) --scan-chains 1,floorplan_bad_case)
+	@$(call expect_exit,2,$(call check_floorplan_cmd,tests/cases/floorplan/missing.def,\
+	  tests/cases/floorplan/config.mk) $(rimd_corr_CHECK_ARGS),floorplan_missing_input)
+	@$(call expect_exit,2,$(call check_floorplan_cmd,tests/cases/slvt/slvt_heavy.v,\
+	  tests/cases/floorplan/config.mk) $(rimd_corr_CHECK_ARGS),floorplan_unreadable_input)
+	@$(call expect_exit,1,$(PYTHON) scripts/slvt_share.py tests/cases/slvt/slvt_heavy.v,slvt_bad_case)
+	@$(call expect_exit,2,$(PYTHON) scripts/slvt_share.py tests/cases/slvt/missing.v,slvt_missing_input)
+	@$(call expect_exit,2,$(PYTHON) scripts/slvt_share.py tests/cases/floorplan/config.mk,slvt_unreadable_input)
+
+ifdef LEVEL
+synth: synth-$(LEVEL)
+floorplan: floorplan-$(LEVEL)
+place: place-$(LEVEL)
+cts: cts-$(LEVEL)
+route: route-$(LEVEL)
+views: views-$(LEVEL)
+equiv: equiv-$(LEVEL)
+early: early-$(LEVEL)
+signoff: signoff-$(LEVEL)
+else
+synth floorplan place cts route views equiv early:
+	@echo "give LEVEL=$(LEVELS)"; exit 1
+signoff: $(addprefix signoff-,$(LEVELS))
+endif
+
+# continuous integration: lint, the checks' own bad cases, and for every
+# level the design and bench checks, the flow as far as it goes, the early
+# sign-off, the floorplan and Vt checks and the equivalence proof
+.PHONY: ci $(addprefix ci-,$(LEVELS))
+ci: lint check-selftest $(addprefix ci-,$(LEVELS))
+
+$(addprefix ci-,$(LEVELS)): ci-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench
+	$(MAKE) --no-print-directory place-$*
+	$(MAKE) --no-print-directory early-$* check-floorplan-$* check-slvt-$* equiv-$*
+
+clean-build:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lint bench checks)

@@ -1,0 +1,48 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+RAM_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+RAM_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+export PLATFORM = asap7
+export DESIGN_NAME = rimd_corr
+export DESIGN_NICKNAME = rimd_corr
+
+# synthesis happens outside the stock flow
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/rimd_corr/synth/rimd_corr.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(PROJECT_DIR)/constraints/rimd_corr.func.sdc
+
+# libraries: RVT first, since it gives the flops, clock buffers and taps
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(RAM_LEF_DIR)/fakeram7_256x32.lef $(RAM_LEF_DIR)/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(RAM_LIB_DIR)/fakeram7_256x32.lib $(RAM_LIB_DIR)/fakeram_256x128.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/common/asap7_rc.tcl
+
+# floorplan
+# Synthesis gives 15,886 um2 of cells and macros, and the scan swap adds
+# 0.073 um2 to each of the 16,424 flops: 17,083 um2 at 56% is 30,505 um2,
+# laid out in the plan's 144 by 208 proportion as 145.8 by 209.79 um.
+export DIE_AREA = 0 0 147.96 212.49
+export CORE_AREA = 1.08 1.35 146.88 211.14
+# The pins go in as a footprint script, so that the stock pin placer leaves
+# them where the script put them.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 2.16 2.16
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
+export TNS_END_PERCENT = 100
+export SCAN_CHAINS = 12
+export SCAN_CHAIN_LIMIT = 1500

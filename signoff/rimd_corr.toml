@@ -1,0 +1,51 @@
+include = "signoff/rimd_corr.limits.toml"
+design = "designs/rimd_corr.json"
+
+[files]
+synth = "build/rimd_corr/synth/rimd_corr.v"
+def = "build/rimd_corr/final.def"
+gds = "build/rimd_corr/orfs/results/asap7/rimd_corr/base/6_final.gds"
+
+# port budgets of the partition, derived in the partition's SDC from the
+# channel registers of the top
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rimd_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rimd_corr.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# macros of the top, which the partition's bench runs around it
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,4 @@
+export CORE_AREA = 1.08 1.35 41.04 41.85
+export DIE_AREA = 0 0 42.12 43.2
+export MACRO_ROWS_HALO_X = 2.16
+export MAX_ROUTING_LAYER = M6
