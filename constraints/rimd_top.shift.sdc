@@ -7,8 +7,8 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test ports
-# Shift holds scan_en high, so every scan flip-flop takes SI, and test_mode
-# high, which opens the clock gates and bypasses the reset synchronizers.
+# Shift holds scan_en high, so every scan flip-flop takes SI and every clock
+# gate is open, and the tester holds test_mode high throughout.
 set_case_analysis 1 [get_ports scan_en]
 # test_mode high: see scan_en above
 set_case_analysis 1 [get_ports test_mode]
@@ -30,14 +30,17 @@ set stream_outputs [get_ports {smp_ready seq_tready}]
 set host_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set host_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
 set reset_inputs [get_ports {rst_n hresetn}]
+# The last chain holds the hclk flip-flops, every other one clk flip-flops.
+set chains [llength [get_ports {scan_in[*]}]]
+set hclk_chain [expr {$chains - 1}]
 set clk_chains {}
-for {set chain 0} {$chain < 57} {incr chain} {
+for {set chain 0} {$chain < $hclk_chain} {incr chain} {
   lappend clk_chains $chain
 }
 set scan_clk_inputs [get_ports [lmap chain $clk_chains {format {scan_in[%d]} $chain}]]
 set scan_clk_outputs [get_ports [lmap chain $clk_chains {format {scan_out[%d]} $chain}]]
-set scan_hclk_inputs [get_ports {scan_in[57]}]
-set scan_hclk_outputs [get_ports {scan_out[57]}]
+set scan_hclk_inputs [get_ports [format {scan_in[%d]} $hclk_chain]]
+set scan_hclk_outputs [get_ports [format {scan_out[%d]} $hclk_chain]]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
@@ -51,7 +54,7 @@ set_load 4 [get_ports {scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 
-# clk: scan chains 0 to 47, streams
+# clk: scan chains and streams
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2000 $scan_clk_inputs
 set_input_delay {*}$outside -min 0 $scan_clk_inputs
@@ -62,7 +65,7 @@ set_input_delay {*}$outside -min 0 $stream_inputs
 set_output_delay {*}$outside -max 300 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
-# hclk: scan chain 48, AHB-Lite and interrupt
+# hclk: last scan chain, AHB-Lite and interrupt
 set outside [at_mean_arrival hclk]
 set_input_delay {*}$outside -max 2000 $scan_hclk_inputs
 set_input_delay {*}$outside -min 0 $scan_hclk_inputs
