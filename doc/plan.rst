@@ -120,12 +120,14 @@ for the input pin to the first register, less the clock insertion. Both
 streams are registered at the north edge, beside their pins.
 
 Every partition input and output is registered at the pin, and the top
-registers each interface again in the channel strip above the partition.
-The hop between the two registers is under 40 um. The partition's port
-budgets follow from that hop: the top's channel register and its wire take
-at most 40% of the period, so the partition's input and output delays are
-set to 300 ps against its mean clock arrival, which leaves about 415 ps
-inside the partition for the pin register's path.
+registers each interface again in a channel band about 8 um tall above the
+partition. The hop between the two registers is at most about 120 um on M4
+and M5, which costs about 65 ps with one repeater. An input of the partition
+then takes 110 ps of clock-to-output with derate, 65 ps of wire and 30 ps of
+skew, 205 ps in all, and an output takes 65 ps of wire, 30 ps of setup and
+30 ps of skew, 125 ps. The partition's input and output delays are set to
+250 ps against its mean clock arrival, which covers both and leaves the
+partition about 465 ps for the path to or from its pin register.
 
 The peak list inserts one metric a cycle: the threshold compare is a stage
 ahead, and the insertion (eight 24-bit compares, position select and shift)
