@@ -50,6 +50,12 @@ module rimd_channel
   ld_word_t   ld_word_q;
   dr_status_t status_in;
   dr_item_t   item_in;
+  logic       unit_rst_n;
+
+  // local copy of the core reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // broadcast
   rimd_channel_stage #(
@@ -58,7 +64,7 @@ module rimd_channel
     .CTRL_RESET (BC_CTRL_RESET)
   ) u_bc_stage (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .ctrl_in   (bc_ctrl_in),
     .data_load (bc_ctrl_in.valid),
@@ -85,7 +91,7 @@ module rimd_channel
     .CTRL_RESET (1'b0)
   ) u_ld_stage (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .ctrl_in   (ld_valid_in),
     .data_load (ld_valid_in),
@@ -113,7 +119,7 @@ module rimd_channel
     .CTRL_RESET (DR_STATUS_RESET)
   ) u_dr_stage (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .ctrl_in   (status_in),
     .data_load (dr_valid),
@@ -124,7 +130,7 @@ module rimd_channel
 
   // credit return and partition reset, second register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       dr_credit <= 1'b0;
     end else begin
       dr_credit <= credit_in;

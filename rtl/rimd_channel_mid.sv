@@ -19,6 +19,13 @@ module rimd_channel_mid
   output logic                part_rst_out_n
 );
 
+  logic unit_rst_n;
+
+  // local copy of the core reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
   // broadcast
   rimd_channel_stage #(
     .CTRL_WIDTH ($bits(bc_ctrl_t)),
@@ -26,7 +33,7 @@ module rimd_channel_mid
     .CTRL_RESET (BC_CTRL_RESET)
   ) u_bc_stage (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .ctrl_in   (bc_ctrl_in),
     .data_load (bc_ctrl_in.valid),
@@ -42,7 +49,7 @@ module rimd_channel_mid
     .CTRL_RESET (2'b00)
   ) u_ld_stage (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (unit_rst_n),
     .scan_en   (scan_en),
     .ctrl_in   (ld_valid_in),
     .data_load (|ld_valid_in),

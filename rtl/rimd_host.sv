@@ -67,6 +67,12 @@ module rimd_host (
   logic        fifo_pop;
 
   logic        unused_test;
+  logic        core_side_rst_n;
+
+  // local copy of the core reset for the core side
+  always_ff @(posedge clk) begin
+    core_side_rst_n <= core_rst_n;
+  end
 
   // no clock gates or test logic in the host
   assign unused_test = scan_en ^ test_mode;
@@ -132,7 +138,7 @@ module rimd_host (
     .close_write        (close_write),
     .cfg_pending        (cfg_pending),
     .clk                (clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_side_rst_n),
     .host_rst_in_core_n (host_rst_in_core_n),
     .cfg_update         (cfg_update),
     .cfg_run            (cfg_run),
@@ -144,7 +150,7 @@ module rimd_host (
 
   rimd_status_handshake u_status_handshake (
     .clk                (clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_side_rst_n),
     .host_rst_in_core_n (host_rst_in_core_n),
     .st_running         (st_running),
     .st_run_pending     (st_run_pending),
@@ -162,7 +168,7 @@ module rimd_host (
 
   rimd_report_fifo u_report_fifo (
     .clk                (clk),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (core_side_rst_n),
     .host_rst_in_core_n (host_rst_in_core_n),
     .rpt_wr_en          (rpt_wr_en),
     .rpt_wr_data        (rpt_wr_data),

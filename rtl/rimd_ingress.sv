@@ -71,13 +71,19 @@ module rimd_ingress (
   logic          other_free;
   logic          ready_next;
   logic          data_clk;
+  logic          unit_rst_n;
+
+  // local copy of the core reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // input register at the pins
   assign smp_ready = ready_q & port_rst_n;
   assign accept    = smp_valid & smp_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_valid_q      <= 1'b0;
       in_last_q       <= 1'b0;
       in_antenna_ok_q <= 1'b0;
@@ -108,7 +114,7 @@ module rimd_ingress (
   assign commit   = good_end & symbol_store_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_symbol_q <= 1'b0;
       beat_q      <= 7'd0;
       end_ok_q    <= 1'b0;
@@ -129,7 +135,7 @@ module rimd_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       symbol_ok_q    <= 1'b0;
       symbol_store_q <= 1'b0;
       symbol_pos_q   <= 6'd0;
@@ -143,7 +149,7 @@ module rimd_ingress (
   // The store mode of a symbol is the one its first beat was granted under:
   // ready is decided two cycles before the input register is processed.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       store_d1_q <= 1'b0;
       store_d2_q <= 1'b0;
     end else begin
@@ -154,7 +160,7 @@ module rimd_ingress (
 
   // position order over every accepted symbol
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       prev_pos_q   <= 6'd0;
       prev_valid_q <= 1'b0;
       symbol_dec_q <= 1'b0;
@@ -169,7 +175,7 @@ module rimd_ingress (
 
   // drop counter in two bytes, the carry into the upper one registered
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       drop_q         <= 1'b0;
       drop_full_q    <= 1'b0;
       drop_low_max_q <= 1'b0;
@@ -195,7 +201,7 @@ module rimd_ingress (
 
   // half allocation
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       reserved_q <= 2'b00;
       fill_q     <= 1'b0;
     end else begin
@@ -213,7 +219,7 @@ module rimd_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       half_pos   <= '0;
       half_dec   <= 2'b00;
       half_ready <= 2'b00;
@@ -254,7 +260,7 @@ module rimd_ingress (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ports_open & ready_next;

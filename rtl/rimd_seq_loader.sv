@@ -77,13 +77,19 @@ module rimd_seq_loader
   logic          split_clk;
   logic          decoded_clk;
   logic          out_clk;
+  logic          unit_rst_n;
+
+  // local copy of the core reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // input register at the pins, also the beat buffer
   assign seq_tready = ready_q & port_rst_n;
   assign accept     = seq_tvalid & seq_tready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_valid_q <= 1'b0;
       in_last_q  <= 1'b0;
       in_dest_q  <= 7'd0;
@@ -110,7 +116,7 @@ module rimd_seq_loader
   assign dest = in_packet_q ? dest_q : in_dest_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       in_packet_q <= 1'b0;
       beat_q      <= 4'd0;
       dest_q      <= 7'd0;
@@ -130,7 +136,7 @@ module rimd_seq_loader
   assign word_dest = in_valid_q ? dest : write_dest_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       word_q <= 3'd0;
     end else if (accept) begin
       word_q <= 3'd0;
@@ -140,7 +146,7 @@ module rimd_seq_loader
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       write_busy_q <= 1'b0;
       write_beat_q <= 4'd0;
       write_dest_q <= 7'd0;
@@ -157,7 +163,7 @@ module rimd_seq_loader
                   & ~in_valid_q & (~write_busy_q | (word_q >= 3'd6));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= can_take & ~accept;
@@ -170,7 +176,7 @@ module rimd_seq_loader
   assign write = word_send & (word_dest < 7'(CANDIDATES)) & (word_beat < PACKET_BEATS);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       word_valid_q    <= 1'b0;
       split_valid_q   <= 1'b0;
       decoded_valid_q <= 1'b0;
@@ -256,7 +262,7 @@ module rimd_seq_loader
 
   // output register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ld_valid <= '0;
     end else begin
       for (int k = 0; k < PARTS; k++) begin

@@ -58,6 +58,9 @@ module rimd_sequencer
 
   localparam logic [6:0] LAST_BEAT = 7'd71;
 
+  logic              unit_rst_n;
+  logic [PARTS-1:0]  status_busy_q;
+  logic [6:0]        status_progress_q [PARTS];
   run_state_t        state_q;
   logic [1:0]        open_count_q;
   logic              stop_req_q;
@@ -72,6 +75,7 @@ module rimd_sequencer
   logic              drain_q;
   logic              head_q;
   logic [1:0]        progress_ok_q;
+  logic              close_ok_q;
 
   logic              active_q;
   logic [6:0]        beat_q;
@@ -102,9 +106,31 @@ module rimd_sequencer
   logic              do_close;
   logic              do_clear;
 
+  // local copy of the core reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
+
+  // partition status, registered beside the sequencer
+  // Busy and progress take the same extra cycle, so progress is still
+  // trusted only once busy has been seen high.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      status_busy_q <= '0;
+      for (int k = 0; k < PARTS; k++) begin
+        status_progress_q[k] <= 7'd64;
+      end
+    end else begin
+      status_busy_q <= dr_busy;
+      for (int k = 0; k < PARTS; k++) begin
+        status_progress_q[k] <= dr_progress[k];
+      end
+    end
+  end
+
   // stream ports open four cycles after reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       open_count_q <= 2'd0;
       ports_open   <= 1'b0;
     end else begin
@@ -117,12 +143,23 @@ module rimd_sequencer
 
   // drain and decision interlock
   assign all_seen  = &seen_busy_q;
-  assign part_idle = all_seen & ~(|dr_busy);
+  assign part_idle = all_seen & ~(|status_busy_q);
   assign dec_idle  = dec_seen_q & ~dec_busy;
-  assign close_ok  = part_idle & dec_idle;
+
+  // The interlock is taken from a register, and cleared by the close or
+  // clear that it lets through, since its inputs only change after one.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      close_ok_q <= 1'b0;
+    end else begin
+      close_ok_q <= part_idle & dec_idle & ~(do_close | do_clear);
+    end
+  end
+
+  assign close_ok = close_ok_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       seen_busy_q <= '1;
       dec_seen_q  <= 1'b1;
       drain_q     <= 1'b0;
@@ -130,7 +167,7 @@ module rimd_sequencer
       if (do_close | do_clear) begin
         seen_busy_q <= '0;
       end else begin
-        seen_busy_q <= seen_busy_q | dr_busy;
+        seen_busy_q <= seen_busy_q | status_busy_q;
       end
       if (do_close) begin
         dec_seen_q <= 1'b0;
@@ -147,13 +184,13 @@ module rimd_sequencer
 
   // a position may be replayed once every partition has drained it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       progress_ok_q <= 2'b00;
     end else begin
       for (int h = 0; h < 2; h++) begin
         progress_ok_q[h] <= 1'b1;
         for (int k = 0; k < PARTS; k++) begin
-          if (dr_progress[k] <= {1'b0, half_pos[h]}) begin
+          if (status_progress_q[k] <= {1'b0, half_pos[h]}) begin
             progress_ok_q[h] <= 1'b0;
           end
         end
@@ -193,7 +230,7 @@ module rimd_sequencer
   assign do_clear = (state_q == ST_PEND) & cfg_run & close_ok & ~loader_busy;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       head_q     <= 1'b0;
       dec_done_q <= 1'b0;
     end else if (do_start | do_discard) begin
@@ -205,7 +242,7 @@ module rimd_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       free_valid <= 1'b0;
       free_half  <= 1'b0;
     end else begin
@@ -216,7 +253,7 @@ module rimd_sequencer
 
   // run control
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       state_q      <= ST_STOP;
       stop_req_q   <= 1'b0;
       win_open_q   <= 1'b0;
@@ -266,7 +303,7 @@ module rimd_sequencer
 
   // window configuration, taken when a window opens
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       win_len_q    <= 7'd64;
       win_scale_q  <= 5'd16;
       win_thresh_q <= 8'h30;
@@ -277,17 +314,18 @@ module rimd_sequencer
     end
   end
 
+  // The decision unit takes its length and multiplier with dec_start only,
+  // so they follow the window registers, which change at a close after
+  // they have been taken.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       dec_start   <= 1'b0;
       dec_win_len <= 7'd64;
       dec_thresh  <= 8'h30;
     end else begin
-      dec_start <= do_close;
-      if (do_close) begin
-        dec_win_len <= win_len_q;
-        dec_thresh  <= win_thresh_q;
-      end
+      dec_start   <= do_close;
+      dec_win_len <= win_len_q;
+      dec_thresh  <= win_thresh_q;
     end
   end
 
@@ -295,7 +333,7 @@ module rimd_sequencer
   // The counters wrap to 0 at the end of a replay, so a start only loads
   // the half and its position. The end flags are registered a beat ahead.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       active_q   <= 1'b0;
       half_q     <= 1'b0;
       pos_q      <= 6'd0;
@@ -309,7 +347,7 @@ module rimd_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       beat_q     <= 7'd0;
       slot_q     <= 2'd0;
       addr_q     <= 8'd0;
@@ -341,7 +379,7 @@ module rimd_sequencer
 
   // control travels two registers to meet the read data
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ctrl1_q <= BC_CTRL_RESET;
     end else begin
       ctrl1_q.valid <= active_q;
@@ -360,7 +398,7 @@ module rimd_sequencer
   // The partitions see the window's length and scale from its first pass
   // on, and the closing window's length with the close.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ctrl2_q <= BC_CTRL_RESET;
       bc_ctrl <= BC_CTRL_RESET;
     end else begin

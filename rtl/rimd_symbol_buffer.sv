@@ -29,10 +29,16 @@ module rimd_symbol_buffer (
   logic [1:0][511:0]  rdata;
   logic               wdata_clk;
   logic               rdata_clk;
+  logic               unit_rst_n;
+
+  // local copy of the core reset
+  always_ff @(posedge clk) begin
+    unit_rst_n <= rst_n;
+  end
 
   // port registers beside the macros, a half is either filled or replayed
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       ce_q   <= 2'b00;
       we_q   <= 2'b00;
       addr_q <= '0;
@@ -72,7 +78,7 @@ module rimd_symbol_buffer (
 
   // read register straight behind the macros
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!unit_rst_n) begin
       rd_pend1_q  <= 1'b0;
       rd_pend2_q  <= 1'b0;
       rd_half1_q  <= 1'b0;

@@ -310,6 +310,10 @@ module rimd_decision_unit_tb;
     run_window(3, 8'h20, 1, "reserved entry only");
     run_window(3, 8'h20, 64, "counts cleared");
 
+    // window number across the carry out of its low byte
+    fill(1, 1000, 3000, 0);
+    while (ref_window < 258) run_window(1, 8'h20, 64, "window number carry");
+
     if (errors == 0) $display("PASS rimd_decision unit");
     else $display("FAIL rimd_decision unit, %0d errors", errors);
     $display("%0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
