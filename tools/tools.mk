@@ -49,6 +49,7 @@ equiv_job = printf '%s\n' \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: [$(subst $(space),$(comma) ,$(3))]" \
+	"$(if $(word 2,$(3)),control_rule: off,)" \
 	"$(if $(4),constants: {$(4)},)" \
 	"hints: ['in/stages']" \
 	"budget_wall_s: 1800" \
