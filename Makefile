@@ -7,6 +7,7 @@ MAKEFLAGS += --no-builtin-rules
 ROOT := $(CURDIR)
 BUILD := build
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 STAMP := $(PYTHON) scripts/stamp.py
@@ -78,19 +79,22 @@ $(1)_SHIFT_SDC := constraints/$(1).shift.sdc
 $(1)_VT ?= LVT RVT SLVT
 $(1)_CLOCKS ?= clk
 $(1)_MACROS ?=
+$(1)_EQUIV_FILES ?= $$($(1)_FILES)
+$(1)_EQUIV_LIBS ?= $$($(1)_SS_LIBS)
 $(1)_SS_LIBS = $$(call vt_libs,SS,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$$(call macro_lib,$$(macro)))
 $(1)_NETLIST := $(BUILD)/$(1)/synth/$(1).v
 $(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc.tcl
 $(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl)) flow/common/scan_swap.tcl
-$(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl)) \
+$(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl scan_stitch.tcl clock_plan.tcl)) \
 	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
-$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,cts.tcl))
+$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl))
 $(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_route.tcl))
 $(1)_WORK := $(ROOT)/$(BUILD)/$(1)/orfs
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_VARS)
+$(1)_ORFS_ROUTER = $$($(1)_ORFS) NUM_CORES=$(ROUTE_THREADS)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1)
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) views-$(2) equiv-$(2) early-$(2) signoff-$(2)
@@ -152,27 +156,52 @@ $$($(1)_STAMPS)/cts.hash: $$($(1)_STAMPS)/place.hash FORCE
 
 $$($(1)_DIR)/cts.done: $$($(1)_STAMPS)/cts.hash $$($(1)_DIR)/placed.def
 	$$($(1)_ORFS) do-cts > $$($(1)_DIR)/cts.log 2>&1 || { tail -20 $$($(1)_DIR)/cts.log; exit 1; }
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=4_report \
+	  STAGE=cts STAGE_DB=4_cts.odb LEVEL_DIR=$(ROOT)/$$($(1)_DIR) LEVEL_SDC=$(ROOT)/$$($(1)_SDC) > /dev/null
+	@cat $$($(1)_DIR)/cts_summary.rpt
 	touch $$@
 
 cts-$(1): $$($(1)_DIR)/cts.done
 
+# Global routing is judged before the router runs, by its summary of the
+# overflow and the slack at both corners.
 $$($(1)_STAMPS)/route.hash: $$($(1)_STAMPS)/cts.hash FORCE
-	@$(STAMP) $$@ $$< $$($(1)_STAGE_FILES) $$($(1)_ROUTE_FILES)
+	@$(STAMP) $$@ $$< $$($(1)_STAGE_FILES) $$($(1)_ROUTE_FILES) --text "$(ROUTE_THREADS)"
 
-$$($(1)_DIR)/route.done: $$($(1)_STAMPS)/route.hash $$($(1)_DIR)/cts.done
-	$$($(1)_ORFS) do-route > $$($(1)_DIR)/route.log 2>&1 || { tail -20 $$($(1)_DIR)/route.log; exit 1; }
+$$($(1)_DIR)/grt.done: $$($(1)_STAMPS)/route.hash $$($(1)_DIR)/cts.done
+	$$($(1)_ORFS) do-5_1_grt > $$($(1)_DIR)/grt.log 2>&1 || { tail -20 $$($(1)_DIR)/grt.log; exit 1; }
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=5_1_report \
+	  STAGE=grt STAGE_DB=5_1_grt.odb LEVEL_DIR=$(ROOT)/$$($(1)_DIR) LEVEL_SDC=$(ROOT)/$$($(1)_SDC) > /dev/null
+	@cat $$($(1)_DIR)/grt_summary.rpt
+	touch $$@
+
+$$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
+	$$($(1)_ORFS_ROUTER) do-5_2_route > $$($(1)_DIR)/route.log 2>&1 || { tail -20 $$($(1)_DIR)/route.log; exit 1; }
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $$($(1)_DIR)/finish.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/finish.log; exit 1; }
+	$$($(1)_ORFS) do-gds > $$($(1)_DIR)/gds.log 2>&1 || { tail -20 $$($(1)_DIR)/gds.log; exit 1; }
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final.def
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/stage_report.tcl RUN_LOG_NAME_STEM=6_summary \
+	  STAGE=route STAGE_DB=6_final.odb LEVEL_DIR=$(ROOT)/$$($(1)_DIR) LEVEL_SDC=$(ROOT)/$$($(1)_SDC) > /dev/null
+	@cat $$($(1)_DIR)/route_summary.rpt
 	touch $$@
 
 route-$(1): $$($(1)_DIR)/route.done
 
-# views for the next level up, one corner a session
+# views for the next level up from the routed layout, one corner a session
+# CORNERS is cleared, so that each session loads the one corner that
+# CORNER names.
 
-views-$(1): $$($(1)_DIR)/views/$(1).lef $$($(1)_DIR)/views/$(1)_ss.lib $$($(1)_DIR)/views/$(1)_ff.lib
+$(1)_VIEW_ORFS = $$($(1)_ORFS) CORNERS= VIEW_DB=6_final.odb VIEW_DIR=$(ROOT)/$$($(1)_DIR)/views \
+	VIEW_SDC=$(ROOT)/$$($(1)_DIR)/views/$(1).views.sdc
 
-$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/placed.def
+views-$(1): $$(addprefix $$($(1)_DIR)/views/$(1),.lef _ss.lib _ff.lib _tt.lib)
+
+$$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/route.done
 	@mkdir -p $$(@D)
-	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
-	  CORNER=WC VIEW_KIND=lef VIEW_DB=3_place.odb VIEW_DIR=$(ROOT)/$$(@D) > /dev/null
+	$$($(1)_VIEW_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_lef \
+	  CORNER=WC VIEW_KIND=lef > /dev/null
+	@test -s $$@
 
 # the timing views would count the driving cell of the clock port into
 # every arc, so they are written from a copy of the SDC without it
@@ -180,15 +209,11 @@ $$($(1)_DIR)/views/$(1).views.sdc: $$($(1)_STAMPS)/synth.hash
 	@mkdir -p $$(@D)
 	grep -v '^ *set_driving_cell' $$($(1)_SDC) > $$@
 
-$$($(1)_DIR)/views/$(1)_ss.lib: $$($(1)_DIR)/placed.def $$($(1)_DIR)/views/$(1).views.sdc
+$$($(1)_DIR)/views/$(1)_%.lib: $$($(1)_DIR)/route.done $$($(1)_DIR)/views/$(1).views.sdc
 	@mkdir -p $$(@D)
-	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ss \
-	  CORNER=WC VIEW_KIND=ss VIEW_DB=3_place.odb VIEW_DIR=$(ROOT)/$$(@D) VIEW_SDC=$(ROOT)/$$($(1)_DIR)/views/$(1).views.sdc > /dev/null
-
-$$($(1)_DIR)/views/$(1)_ff.lib: $$($(1)_DIR)/placed.def $$($(1)_DIR)/views/$(1).views.sdc
-	@mkdir -p $$(@D)
-	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_ff \
-	  CORNER=BC VIEW_KIND=ff VIEW_DB=3_place.odb VIEW_DIR=$(ROOT)/$$(@D) VIEW_SDC=$(ROOT)/$$($(1)_DIR)/views/$(1).views.sdc > /dev/null
+	$$($(1)_VIEW_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl RUN_LOG_NAME_STEM=views_$$* \
+	  CORNER=$$(VIEW_CORNER_$$*) VIEW_KIND=$$* > /dev/null
+	@test -s $$@
 
 # equivalence of the synthesized and the placed netlist with the RTL
 # The check runs in the real folder behind the build link, with its inputs
@@ -201,8 +226,8 @@ $$($(1)_DIR)/equiv/synth.pass: $$($(1)_NETLIST)
 	@rm -rf $$(@D)/synth && mkdir -p $$(@D)/synth/in
 	cp $$< $$(@D)/synth/in/net.v
 	cp -r $$(<D)/reports/stages $$(@D)/synth/in/stages
-	$$(call equiv_ref_cmd,$(1),$$($(1)_FILES),$$($(1)_SS_LIBS),$$(@D)/synth/in/ref.v,)
-	$$(call equiv_job,$(1),$$($(1)_SS_LIBS),$$($(1)_CLOCKS),) > $$(@D)/synth/job.yaml
+	$$(call equiv_ref_cmd,$(1),$$($(1)_EQUIV_FILES),$$($(1)_EQUIV_LIBS),$$(@D)/synth/in/ref.v,)
+	$$(call equiv_job,$(1),$$($(1)_EQUIV_LIBS),$$($(1)_CLOCKS),) > $$(@D)/synth/job.yaml
 	$$(call equiv_cmd,$$$$(realpath $$(@D))/synth,job.yaml) > $$(@D)/synth/run.log 2>&1 \
 	  || { tail -20 $$(@D)/synth/run.log; exit 1; }
 	@tail -3 $$(@D)/synth/run.log
@@ -212,8 +237,8 @@ $$($(1)_DIR)/equiv/placed.pass: $$($(1)_DIR)/placed.def
 	@rm -rf $$(@D)/placed && mkdir -p $$(@D)/placed/in
 	$(PYTHON) scripts/drop_ports.py $$($(1)_DIR)/placed.v $$(@D)/placed/in/net.v scan_out
 	cp -r $$($(1)_DIR)/synth/reports/stages $$(@D)/placed/in/stages
-	$$(call equiv_ref_cmd,$(1),$$($(1)_FILES),$$($(1)_SS_LIBS),$$(@D)/placed/in/ref.v,scan_out)
-	$$(call equiv_job,$(1),$$($(1)_SS_LIBS),$$($(1)_CLOCKS),scan_en: 0) > $$(@D)/placed/job.yaml
+	$$(call equiv_ref_cmd,$(1),$$($(1)_EQUIV_FILES),$$($(1)_EQUIV_LIBS),$$(@D)/placed/in/ref.v,scan_out)
+	$$(call equiv_job,$(1),$$($(1)_EQUIV_LIBS),$$($(1)_CLOCKS),scan_en: 0) > $$(@D)/placed/job.yaml
 	$$(call equiv_cmd,$$$$(realpath $$(@D))/placed,job.yaml) > $$(@D)/placed/run.log 2>&1 \
 	  || { tail -20 $$(@D)/placed/run.log; exit 1; }
 	@tail -3 $$(@D)/placed/run.log
@@ -227,6 +252,10 @@ early-$(1): $$($(1)_DIR)/placed.def
 signoff-$(1):
 	signoff run signoff/$(1).toml -j $(THREADS)
 endef
+
+VIEW_CORNER_ss := WC
+VIEW_CORNER_ff := BC
+VIEW_CORNER_tt := TC
 
 # a stamp's recipe always runs, and rewrites the stamp only on a new hash
 FORCE:
@@ -250,6 +279,19 @@ $(foreach level,$(LEVELS),$(eval check-floorplan-$(level): $(BUILD)/$(level)/pla
 	--level $(level) --pending signoff/pending))
 $(foreach level,$(LEVELS),$(eval check-slvt-$(level): $(BUILD)/$(level)/placed.def ; \
 	$$(PYTHON) scripts/slvt_share.py $(BUILD)/$(level)/synth/$(level).v && $$(PYTHON) scripts/slvt_share.py $$<))
+
+# layout picture of the routed partition, and a small copy for the documents
+.PHONY: image-corr
+image-corr: doc/rimd_corr.png
+
+doc/rimd_corr.png: $(BUILD)/rimd_corr/rimd_corr.png
+	convert $< -resize 600x -colors 32 $@
+
+$(BUILD)/rimd_corr/rimd_corr.png: $(BUILD)/rimd_corr/route.done flow/rimd_corr/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/rimd_corr/final.def IMAGE_FILE=$@ \
+	  IMAGE_LEFS="$(KIT_LEFS)" openroad -no_init -no_splash -exit flow/rimd_corr/image.tcl \
+	  > $(BUILD)/rimd_corr/image.log 2>&1
+	@test -s $@
 
 # Each check must fail on its bad case in tests/cases and on an input that
 # is missing, with the exit code that it gives for each.
@@ -292,9 +334,27 @@ endif
 ci: lint check-selftest $(addprefix ci-,$(LEVELS))
 
 $(addprefix ci-,$(LEVELS)): ci-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory place-$*
 	$(MAKE) --no-print-directory early-$* check-floorplan-$* check-slvt-$* equiv-$*
 
 clean-build:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lint bench checks)
+
+# four-state check: no control output of the top is unknown after reset,
+# and the same bench without a reset must fail
+.PHONY: check-xcheck check-xcheck-selftest
+XCHECK_LIST := $(BUILD)/checks/xcheck.f
+
+$(XCHECK_LIST): tb/rimd_tb.f
+	@mkdir -p $(@D)
+	grep -v 'rimd_tb.sv' $< > $@
+	echo tests/xcheck/rimd_xcheck_tb.sv >> $@
+
+check-xcheck: $(XCHECK_LIST)
+	$(call sim_cmd,$(XCHECK_LIST),rimd_xcheck_tb,1,,$(BUILD)/checks/xcheck.log)
+
+check-xcheck-selftest: $(XCHECK_LIST)
+	@if ( $(call sim_cmd,$(XCHECK_LIST),rimd_xcheck_tb,1,+skip_reset,$(BUILD)/checks/xcheck_bad.log) ); then \
+	  echo "four-state check passed without a reset"; exit 1; \
+	else echo "four-state check fails without a reset, as it must"; fi

@@ -17,8 +17,47 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``corr-first-synthesis``, current RTL  synthesis  \-     \-     \-    \-        \-   15,886      60,564
 ``corr-sram-grid``, current RTL        floorplan  \-     \-     \-    \-        \-   \-          60,564
 ``corr-placement``, current RTL        placement  +14.8  0      21.0  \-        \-   17,257      65,609
+``top-first-synthesis``, first RTL     synthesis  -148   -96k   \-    \-        \-   15,948      29,442
+``top-first-synthesis``, current RTL   synthesis  -157   -110k  \-    \-        \-   16,180      29,831
+``top-placement``, stock flow          placement  -540   -273k  48    \-        \-   \-          \-
+``top-placement``, repair              placement  -168   -24k   45    \-        \-   \-          \-
+``top-placement``, current RTL         placement  -379   -266k  37    \-        \-   20,162      63,587
+``top-placement``, package change      placement  -449   -391k  39    \-        \-   20,585      \-
+``top-placement``, partition step      placement  -771   -440k  31    \-        \-   20,893      64,653
+``corr-clock-tree``, RVT tree          CTS        -36.0  -459   4.5   \-        \-   18,136      \-
+``corr-clock-tree``, LVT tree          CTS        +6.1   0      10.1  \-        \-   18,041      \-
+``corr-store-channel``, flush SRAMs    GRT        -55.9  -2.0k  6.6   223       \-   18,208      \-
+``corr-store-channel``, channel        GRT        +3.8   0      10.2  2         \-   18,097      73,382
+``corr-store-channel``, channel        routing    +26.0  0      9.0   \-        0    18,097      73,382
+``corr-routing``, stitch before ports  GRT        -353   -6.4k  10.3  1,863     \-   17,881      \-
+``corr-routing``, port buffers         GRT        +7.3   0      10.0  60        \-   18,123      \-
+``corr-routing``, port buffers         routing    +8.9   0      8.8   \-        0    18,123      \-
+``corr-routing``, SRAM clock buffers   CTS        +6.9   0      10.0  \-        \-   18,019      72,429
+``corr-routing``, SRAM clock buffers   GRT        +4.0   0      9.8   33        \-   18,150      73,883
+``corr-routing``, SRAM clock buffers   routing    +5.2   0      9.2   \-        0    18,150      73,883
+``top-rtl-timing``, 29-bit bank        placement  -817   -545k  30    \-        \-   \-          \-
+``top-rtl-timing``, FIFO heads         placement  -325   -82k   34    \-        \-   \-          \-
+``top-rtl-timing``, entry gates        placement  -453   -189k  30    \-        \-   \-          \-
+``top-rtl-timing``, interlock          placement  -300   -86k   31    \-        \-   \-          \-
+``top-rtl-timing``, final, regions     placement  -394   -108k  66    \-        \-   \-          \-
+``top-rtl-timing``, before, no region  placement  +28.6  0      20    \-        \-   17,731      35,502
+``top-rtl-timing``, after, no region   placement  +61.7  0      20    \-        \-   17,822      34,413
+``top-route``, regions                 placement  -533   -442k  31    \-        \-   \-          62,170
+``top-route``, regions                 CTS        -178   -48k   4.9   \-        \-   \-          \-
+``top-route``, regions                 GRT        \-     \-     \-    2.17M     \-   \-          \-
+``top-route``, no regions              placement  +43.6  0      19.5  \-        \-   17,527      35,388
+``top-route``, no regions              GRT        -32.6  -6.4k  8.9   639       \-   \-          \-
+``top-route``, no regions              routing    -13.1  -220   2.7   \-        0    18,802      49,662
+``top-route``, current RTL             placement  +55.1  0      19.6  \-        \-   17,483      33,841
+``top-route``, current RTL             CTS        +15.4  0      10.1  \-        \-   18,249      42,528
+``top-route``, current RTL             GRT        +32.3  0      -1.0  736       \-   18,796      48,804
+``top-route``, current RTL             routing    +45.2  0      8.1   \-        0    18,796      48,804
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
-Area is that of the cells and the SRAMs. Synthesis counts the SRAMs among
-its cells and times without placement buffers, and placement counts standard
-cells without taps.
+From the clock tree on, setup is read at SS and hold at FF with the built
+tree, and overflow is the count of tracks over the router's adjusted
+capacity after global routing and its repairs. Area is that of the cells
+and the SRAMs. Synthesis counts the SRAMs among its cells and times without
+placement buffers, and placement counts standard cells without taps (and
+without fill from routing on). At the top the partitions are left out of
+the area and the cell count.

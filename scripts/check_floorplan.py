@@ -4,6 +4,7 @@
 Exit 1 when a check fails, 2 when an input cannot be read.
 """
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -147,6 +148,21 @@ def pin_side(pin, die, tolerance=0.01):
     return "inside"
 
 
+def def_core(path):
+    text = read(path)
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                      text, re.M)
+    if not units or len(rows) < 2:
+        return None
+    scale = float(units.group(1))
+    ys = sorted({int(row[1]) for row in rows})
+    height = min(b - a for a, b in zip(ys, ys[1:]))
+    x0 = min(int(row[0]) for row in rows)
+    x1 = max(int(row[0]) + int(row[2]) * int(row[4]) for row in rows)
+    return (x0 / scale, ys[0] / scale, x1 / scale, (ys[-1] + height) / scale)
+
+
 def trace_chains(design, scan_master):
     """Follow each chain from scan_in[k] through SI and QN to scan_out[k].
 
@@ -212,10 +228,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", action="append", default=[], required=True)
-    parser.add_argument("--utilization", type=float, required=True, help="floorplan target in percent")
+    parser.add_argument("--utilization", type=float, help="floorplan target in percent")
     parser.add_argument("--utilization-margin", type=float, nargs=2, default=[3.0, 8.0],
                         metavar=("BELOW", "ABOVE"), help="allowed points below and above the target")
     parser.add_argument("--pin-side", choices=sorted(SIDES), help="side that holds every signal pin")
+    parser.add_argument("--pin-map", action="append", default=[], metavar="PATTERN=SIDE",
+                        help="side of the pins that match PATTERN (first match wins)")
+    parser.add_argument("--north-order", metavar="PATTERN,PATTERN,...",
+                        help="groups of north pins from west to east, buses in ascending bits")
+    parser.add_argument("--facing", choices=["centre", "pairs"], default="centre",
+                        help="macro pins face the core centre, or the channel of their pair")
+    parser.add_argument("--scan-first", type=int, default=0,
+                        help="first chain stitched at this level; lower chains pass through partitions")
     parser.add_argument("--top-layer", required=True, help="highest routing layer")
     parser.add_argument("--scan-chains", type=int, help="number of chains once stitched")
     parser.add_argument("--scan-limit", type=int, help="longest chain")
@@ -276,18 +300,26 @@ def main():
 
     # utilization over the core, with macros and taps
     core = config.get("CORE_AREA", "").split()
-    if len(core) != 4:
-        print("check_floorplan: CORE_AREA is not set in the config", file=sys.stderr)
-        return 2
-    core = tuple(float(value) for value in core)
+    if len(core) == 4 and all(re.match(r"^-?[\d.]+$", value) for value in core):
+        core = tuple(float(value) for value in core)
+    else:
+        # the core computed by the flow: the extent of the DEF's rows
+        core = def_core(args.def_file)
+        if core is None:
+            print("check_floorplan: no core area in the config nor rows in the DEF", file=sys.stderr)
+            return 2
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     filler = re.compile(r"^(FILLER|DECAP)")
     used = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in components
                if not filler.match(c["master"]))
     utilization = 100.0 * used / core_area
     below, above = args.utilization_margin
-    judge(args.utilization - below <= utilization <= args.utilization + above,
-          f"utilization {utilization:.1f}% against {args.utilization:.0f}% (-{below:.0f}/+{above:.0f})", "utilization")
+    if args.utilization is None:
+        print("note  utilization is not a target at this level")
+    else:
+        judge(args.utilization - below <= utilization <= args.utilization + above,
+              f"utilization {utilization:.1f}% against {args.utilization:.0f}% (-{below:.0f}/+{above:.0f})",
+              "utilization")
 
     # macros: orientation and keep-outs
     macros = [c for c in components if sizes[c["master"]][2] == "BLOCK"]
@@ -299,8 +331,19 @@ def main():
         macro_box = box(macro, sizes)
         west = (macro_box[0] + macro_box[2]) / 2.0 < centre
         wanted = "FN" if west else "N"
+        facing = "the centre"
+        if args.facing == "pairs":
+            # a pair of macros faces the channel between them
+            east_partner = [m for m in macros if m is not macro and m["master"] != args.partition
+                            and 0 <= box(m, sizes)[0] - macro_box[2] <= 30.0]
+            west_partner = [m for m in macros if m is not macro and m["master"] != args.partition
+                            and 0 <= macro_box[0] - box(m, sizes)[2] <= 30.0]
+            if east_partner and not west_partner:
+                wanted, facing = "FN", "its partner to the east"
+            elif west_partner and not east_partner:
+                wanted, facing = "N", "its partner to the west"
         judge(macro["orientation"] == wanted,
-              f"{macro['name']} orientation {macro['orientation']}, pins face the centre ({wanted})", "orientation")
+              f"{macro['name']} orientation {macro['orientation']}, pins face {facing} ({wanted})", "orientation")
         keep_out = (macro_box[0] - halo + 0.01, macro_box[1] - halo + 0.01,
                     macro_box[2] + halo - 0.01, macro_box[3] + halo - 0.01)
         intruders = [c["name"] for c in components
@@ -317,6 +360,38 @@ def main():
         wrong = [p["name"] for p in signal_pins if p["x"] is None or pin_side(p, design["die"]) != args.pin_side]
         judge(not wrong, f"every signal pin on the {args.pin_side} edge "
               f"({len(wrong)} not{', such as ' + wrong[0] if wrong else ''})", "pin_side")
+
+    for rule in args.pin_map:
+        if "=" not in rule or rule.split("=", 1)[1] not in SIDES:
+            print(f"check_floorplan: bad --pin-map {rule}", file=sys.stderr)
+            return 2
+    if args.pin_map:
+        rules = [rule.split("=", 1) for rule in args.pin_map]
+        wrong = []
+        for pin in signal_pins:
+            side = next((side for pattern, side in rules if fnmatch.fnmatchcase(pin["name"], pattern)), None)
+            if side is None or pin["x"] is None or pin_side(pin, design["die"]) != side:
+                wrong.append(pin["name"])
+        judge(not wrong, f"every signal pin on its edge ({len(wrong)} not"
+              f"{', such as ' + wrong[0] if wrong else ''})", "pin_side")
+
+    if args.north_order:
+        groups = args.north_order.split(",")
+        north = sorted((p for p in signal_pins if p["x"] is not None and pin_side(p, design["die"]) == "north"),
+                       key=lambda p: p["x"])
+        ranks = []
+        for pin in north:
+            rank = next((k for k, pattern in enumerate(groups) if fnmatch.fnmatchcase(pin["name"], pattern)), None)
+            if rank is None:
+                judge(False, f"north pin {pin['name']} is in no group of the order", "pin_order")
+                continue
+            bit = re.search(r"\[(\d+)\]$", pin["name"])
+            ranks.append((rank, pin["name"].split("[")[0], int(bit.group(1)) if bit else -1, pin["name"]))
+        misplaced = [b[3] for a, b in zip(ranks, ranks[1:])
+                     if b[0] < a[0] or (b[0] == a[0] and b[1] == a[1] and b[2] < a[2])]
+        judge(bool(ranks) and not misplaced, f"north pins in the stated order from west to east "
+              f"({len(ranks)} pins, {len(misplaced)} out of order"
+              f"{', such as ' + misplaced[0] if misplaced else ''})", "pin_order")
 
     # routing layers
     top = config.get("MAX_ROUTING_LAYER", "")
@@ -336,6 +411,7 @@ def main():
         except InputError as error:
             judge(False, f"scan chains: {error}", "scan_chains")
             chains, flops, chained = {}, set(), set()
+        chains = {k: value for k, value in chains.items() if k >= args.scan_first}
         stitched = [k for k, (length, _) in chains.items() if length > 0]
         judge(len(stitched) == args.scan_chains,
               f"{len(stitched)} stitched scan chains, {args.scan_chains} wanted", "scan_chains")

@@ -40,6 +40,12 @@ model = ["tb/models/fakeram7_256x256.v"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
 
+# test port that the partition's logic does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the partition's test interface (Puyo-RIMD interface, partition ports), but the partition's clock gates and scan multiplexers take scan_en alone, so no cell inside reads it"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

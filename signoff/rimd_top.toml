@@ -4,11 +4,12 @@ design = "designs/rimd_top.json"
 [vars]
 corr_views = "build/rimd_corr/views"
 corr_results = "build/rimd_corr/orfs/results/asap7/rimd_corr/base"
+top_build = "build/rimd_top"
 
 [files]
-synth = "build/rimd_top/synth/rimd_top.v"
-def = "build/rimd_top/final.def"
-gds = "build/rimd_top/orfs/results/asap7/rimd_top/base/6_final.gds"
+synth = "$top_build/synth/rimd_top.v"
+def = "$top_build/final.def"
+gds = "$top_build/orfs/results/asap7/rimd_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -17,13 +17,20 @@ if {$kind eq "lef"} {
 
 # The views SDC leaves out set_driving_cell, which would count the clock
 # port's driver into every arc of the view.
+if {![string match 3_* $database]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 if {[string match 3_* $database]} {
   estimate_parasitics -placement
+} elseif {[string match 4_* $database]} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
 } else {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+  set_extraction_rules_file $::env(RCX_RULES)
+  extract_parasitics -for_timing
 }
 
 # the model would count the source latency too

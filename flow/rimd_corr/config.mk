@@ -46,3 +46,26 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export TNS_END_PERCENT = 100
 export SCAN_CHAINS = 12
 export SCAN_CHAIN_LIMIT = 1500
+
+# corners
+# From the clock tree on, repair looks at SS for setup and FF for hold. The
+# SRAM views are typical only and stand in both lists. The views are written
+# with one corner at a time, so CORNERS can be cleared on make's command line.
+export CORNERS ?= slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export REPAIR_SDC = $(PROJECT_DIR)/constraints/rimd_corr.func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is built of LVT buffers, which at SS cut its insertion delay and
+# the spread of that delay between the corners. The top drives the clk pin
+# early by the insertion delay at each corner.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -apply_ndr half
+export HOLD_SLACK_MARGIN = 10
+export MIN_CLK_ROUTING_LAYER = M4
+
+# routing
+export OR_SEED = 1

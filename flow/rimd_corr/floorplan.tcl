@@ -43,9 +43,17 @@ foreach inst [$block getInsts] {
 
 # correlation store
 # The two store SRAMs stand at the south centre with their pin edges facing
-# each other, and the read-add-write logic between them.
+# each other, and the read-add-write logic between them. They block M1 to M4
+# over their whole height, so a channel of 20 rows is left under them. Flush
+# with the core edge, every net from beside an SRAM into the store had to go
+# round its north end, 170 um further, and global routing overflowed in the
+# strip under them. A soft blockage keeps the placer's cells out of the
+# channel under each SRAM, so that its rows do not take the tracks that the
+# crossing nets need. The taps there stay, since they are fixed.
 set store_width 16.72
 set store_gap 24.0
+set store_channel 5.4
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
 set centre [expr {($core_x0 + $core_x1) / 2.0}]
 foreach {half x orientation} [list \
     low [expr {$centre - $store_gap / 2.0 - $store_width}] MY \
@@ -54,9 +62,14 @@ foreach {half x orientation} [list \
   if {$inst eq "NULL"} {
     error "store SRAM u_store_$half is missing"
   }
-  place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] [snap $core_y0 $row_height]] \
-    -orientation $orientation
+  set x [snap $x $site_width]
+  set y [snap [expr {$core_y0 + $store_channel}] $row_height]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
+  set channel [odb::dbBlockage_create $block \
+    [expr {round(($x - $halo) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round(($x + $store_width + $halo) * $dbu)}] [expr {round($y * $dbu)}]]
+  $channel setSoft
 }
 
 source $::env(PROJECT_DIR)/flow/common/scan_swap.tcl

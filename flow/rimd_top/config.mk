@@ -1,9 +1,13 @@
 RIMD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 RIMD_TOP_FLOW := $(RIMD_ROOT)/flow/rimd_top
 
+# make's BUILD folder, so that a second build beside the main one reads its
+# own netlist and partition views
+RIMD_BUILD := $(if $(filter /%,$(BUILD)),$(BUILD),$(RIMD_ROOT)/$(or $(BUILD),build))
+
 export DESIGN_NAME = rimd_top
 export PLATFORM = asap7
-export VERILOG_FILES = $(RIMD_ROOT)/build/rimd_top/synth/rimd_top.v
+export VERILOG_FILES = $(RIMD_BUILD)/rimd_top/synth/rimd_top.v
 export SDC_FILE = $(RIMD_ROOT)/constraints/rimd_top.func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
@@ -18,8 +22,8 @@ export LAYER_PARASITICS_FILE = $(RIMD_TOP_FLOW)/rc.tcl
 # macros
 # The partition comes from its own build once that has written its views,
 # and from the stand-in of the planned size before.
-RIMD_CORR_VIEWS := $(RIMD_ROOT)/build/rimd_corr/views
-RIMD_CORR_STANDIN := $(RIMD_ROOT)/build/rimd_top/standin
+RIMD_CORR_VIEWS := $(RIMD_BUILD)/rimd_corr/views
+RIMD_CORR_STANDIN := $(RIMD_BUILD)/rimd_top/standin
 RIMD_CORR_LEF := $(firstword $(wildcard $(RIMD_CORR_VIEWS)/rimd_corr.lef) $(RIMD_CORR_STANDIN)/rimd_corr.lef)
 RIMD_CORR_LIB := $(firstword $(wildcard $(RIMD_CORR_VIEWS)/rimd_corr_ss.lib) $(RIMD_CORR_STANDIN)/rimd_corr_ss.lib)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
@@ -28,7 +32,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 	$(RIMD_CORR_LIB)
-export GDS_ALLOW_EMPTY = fakeram.* fakeregfile.*
+# The SRAMs have no layout in the platform, and the partition's comes from
+# its routed build.
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(RIMD_BUILD)/rimd_corr/orfs/results/asap7/rimd_corr/base/6_final.gds
 
 # floorplan
 # The outline follows the partition's abstract: four partitions in a row with
@@ -66,6 +73,34 @@ export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_PLACE_TCL = $(RIMD_TOP_FLOW)/detail_place.tcl
 export TNS_END_PERCENT = 100
 
+# scan
+# Chains 0 to 47 run through the partitions. The top's own clk flops take
+# chains 48 to 56 and its hclk flops chain 57.
+export POST_GLOBAL_PLACE_TCL = $(RIMD_TOP_FLOW)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 48
+export SCAN_CLK_CHAINS = 9
+export SCAN_CHAIN_LIMIT = 1500
+
+# corners
+# Placement is judged at SS alone. From the clock tree on, repair looks at SS
+# for setup and FF for hold, so the stock flow's steps from there and the
+# stage reports (which set STAGE) load both corners. The SRAM views are
+# typical only and stand in both lists.
+RIMD_CORR_FAST_LIB := $(firstword $(wildcard $(RIMD_CORR_VIEWS)/rimd_corr_ff.lib) $(RIMD_CORR_STANDIN)/rimd_corr_ff.lib)
+RIMD_TOP_MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+ifneq ($(filter do-cts do-4% do-5% do-6% do-finish,$(MAKECMDGOALS))$(STAGE),)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RIMD_TOP_MEMORY_LIBS) $(RIMD_CORR_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIMD_TOP_MEMORY_LIBS) $(RIMD_CORR_FAST_LIB)
+
 # clock tree
+# The tree is built of LVT buffers, with its trunks on M5 to M7. The SRAM
+# clock pins are taken off before the tree and joined to its register
+# leaves after it.
+export PRE_CTS_TCL = $(RIMD_TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(RIMD_TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 -apply_ndr half
 export HOLD_SLACK_MARGIN = 10
+export MIN_CLK_ROUTING_LAYER = M5

@@ -1,5 +1,6 @@
 LEVELS += rimd_top
 rimd_top_MACROS := fakeram7_256x256 fakeregfile_64x64
+rimd_top_CLOCKS := clk hclk
 
 # correlator partition
 # The top sees rimd_corr through its timing view, which takes the place of its
@@ -12,7 +13,11 @@ $(rimd_top_STANDIN)/rimd_corr.lef $(rimd_top_STANDIN)/rimd_corr_ss.lib &: flow/r
 	tclsh flow/rimd_top/partition_standin.tcl doc/interface.rst flow/rimd_corr/config.mk $(rimd_top_STANDIN)
 
 $(BUILD)/rimd_top/stamps/synth.hash $(BUILD)/rimd_top/synth/rimd_top.v: rimd_top_SS_LIBS += $(rimd_top_CORR_LIB)
-$(BUILD)/rimd_top/synth/rimd_top.v: $(rimd_top_STANDIN)/rimd_corr_ss.lib $(rimd_top_STANDIN)/rimd_corr.lef
+
+# The stand-in is a prerequisite only while the partition has no views, so
+# that an edit of the partition's settings does not synthesize the top again.
+$(BUILD)/rimd_top/synth/rimd_top.v: $(if $(wildcard $(BUILD)/rimd_corr/views/rimd_corr_ss.lib),,\
+	$(rimd_top_STANDIN)/rimd_corr_ss.lib $(rimd_top_STANDIN)/rimd_corr.lef)
 
 .PHONY: standin-top image-top
 standin-top: $(rimd_top_STANDIN)/rimd_corr_ss.lib
@@ -30,3 +35,18 @@ $(BUILD)/rimd_top/rimd_top_placed.png: $(BUILD)/rimd_top/placed.def flow/rimd_to
 	  $(firstword $(wildcard $(BUILD)/rimd_corr/views/rimd_corr.lef) $(rimd_top_STANDIN)/rimd_corr.lef)" \
 	  openroad -no_init -no_splash -exit flow/rimd_top/image.tcl > $(BUILD)/rimd_top/image.log 2>&1
 	@test -s $@
+
+# floorplan and scan targets held by the own check
+rimd_top_CHECK_ARGS := --top-layer M7 --partition rimd_corr --channel 10 12 \
+	--pin-map 'smp_*=north' --pin-map 'seq_*=north' --pin-map '*=west' \
+	--north-order 'smp_valid,smp_ready,smp_antenna*,smp_symbol*,smp_last,smp_data*,seq_tvalid,seq_tready,seq_tdata*,seq_tdest*,seq_tlast' \
+	--scan-chains 10 --scan-first 48 --scan-limit 1500 --facing pairs
+rimd_top_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	$(firstword $(wildcard $(BUILD)/rimd_corr/views/rimd_corr.lef) $(rimd_top_STANDIN)/rimd_corr.lef)
+
+# equivalence at the top: the partitions are compared at their pins, through
+# their timing view, so their RTL stays out of the reference
+rimd_top_CORR_RTL := rtl/rimd_corr.sv rtl/rimd_corr_store.sv rtl/rimd_csa_tree.sv rtl/rimd_lane.sv \
+	rtl/rimd_sram_256x128.sv rtl/rimd_sram_256x32.sv
+rimd_top_EQUIV_FILES = $(filter-out $(rimd_top_CORR_RTL),$(rimd_top_FILES))
+rimd_top_EQUIV_LIBS = $(rimd_top_SS_LIBS) $(rimd_top_CORR_LIB)
