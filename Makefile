@@ -307,6 +307,12 @@ check-selftest:
 	  tests/cases/floorplan/config.mk) $(rimd_corr_CHECK_ARGS),floorplan_missing_input)
 	@$(call expect_exit,2,$(call check_floorplan_cmd,tests/cases/slvt/slvt_heavy.v,\
 	  tests/cases/floorplan/config.mk) $(rimd_corr_CHECK_ARGS),floorplan_unreadable_input)
+	@$(call expect_exit,1,$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan/bad_top.def \
+	  --config tests/cases/floorplan/config.mk --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --top-layer M7 \
+	  --partition fakeram_256x128 --channel 10 12 --pin-map 'smp_*=north' --pin-map '*=west' \
+	  --north-order 'smp_data*',floorplan_bad_top_case)
+	@$(call expect_exit,1,$(PYTHON) scripts/check_route.py tests/cases/route/bad_summary.rpt --level case,route_bad_case)
+	@$(call expect_exit,2,$(PYTHON) scripts/check_route.py tests/cases/route/truncated_summary.rpt --level case,route_truncated_input)
 	@$(call expect_exit,1,$(PYTHON) scripts/slvt_share.py tests/cases/slvt/slvt_heavy.v,slvt_bad_case)
 	@$(call expect_exit,2,$(PYTHON) scripts/slvt_share.py tests/cases/slvt/missing.v,slvt_missing_input)
 	@$(call expect_exit,2,$(PYTHON) scripts/slvt_share.py tests/cases/floorplan/config.mk,slvt_unreadable_input)
@@ -327,16 +333,27 @@ synth floorplan place cts route views equiv early:
 signoff: $(addprefix signoff-,$(LEVELS))
 endif
 
-# continuous integration: lint, the checks' own bad cases, and for every
-# level the design and bench checks, the flow as far as it goes, the early
-# sign-off, the floorplan and Vt checks and the equivalence proof
+# routed summary against the CI bars
+.PHONY: $(addprefix check-route-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval check-route-$(level): $(BUILD)/$(level)/route.done ; \
+	$$(PYTHON) scripts/check_route.py $(BUILD)/$(level)/route_summary.rpt --level $(level) --pending signoff/pending))
+
+# continuous integration: lint, the checks' own bad cases, the four-state
+# reset check, and for every level the design, bench, mutant and coverage
+# checks, the flow through detailed routing, the early sign-off on the placed
+# layout, the floorplan and Vt checks, the equivalence proof and the route
+# bars. The top needs the routed partition's views.
 .PHONY: ci $(addprefix ci-,$(LEVELS))
-ci: lint check-selftest $(addprefix ci-,$(LEVELS))
+ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS))
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench,mutants,coverage
 	$(MAKE) --no-print-directory place-$*
 	$(MAKE) --no-print-directory early-$* check-floorplan-$* check-slvt-$* equiv-$*
+	$(MAKE) --no-print-directory route-$* check-route-$*
+	$(if $(filter rimd_corr,$*),$(MAKE) --no-print-directory views-$*)
+
+ci-rimd_top: ci-rimd_corr
 
 clean-build:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) lint bench checks)

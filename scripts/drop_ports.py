@@ -29,12 +29,20 @@ def main():
             sys.exit(f"drop_ports: {port} is no port of the top module")
         names.remove(port)
         text = text[:match.start(2)] + ",\n    ".join(names) + text[match.end(2):]
-        text, declarations = re.subn(rf"^\s*output\s+(\[[^\]]*\]\s*)?{name}\s*;\s*\n", "", text, flags=re.M)
-        if declarations != 1:
-            sys.exit(f"drop_ports: {port} has {declarations} output declarations")
+        declaration = re.search(rf"^\s*output\s+(\[[^\]]*\]\s*)?{name}\s*;\s*\n", text, re.M)
+        if not declaration or len(re.findall(rf"^\s*output\s+(\[[^\]]*\]\s*)?{name}\s*;", text, re.M)) != 1:
+            sys.exit(f"drop_ports: {port} has no single output declaration")
+        text = text[:declaration.start()] + text[declaration.end():]
         text = re.sub(rf"^\s*assign\s+{name}(\[\d+\])?\s*=.*?;\s*\n", "", text, flags=re.M)
-        if re.search(rf"[(\s]{name}(\[\d+\])?[\s),]", text):
-            sys.exit(f"drop_ports: {port} is still connected in the copy")
+        if re.search(rf"[({{\s,]{name}(\[\d+\])?[\s),}}]", text):
+            # still driven inside, by a partition's own chain: the bits become
+            # an internal wire that nothing outside sees
+            wire = f"dropped_{port}"
+            text = re.sub(rf"(?<![\w$]){name}(?=\s*\[|\s*[),}}\s])", wire, text)
+            body = text.index(";", match.start()) + 1
+            text = text[:body] + f"\n  wire {declaration.group(1) or ''}{wire};" + text[body:]
+            if re.search(rf"(?<![\w$]){name}(\[\d+\])?[\s),}}]", text):
+                sys.exit(f"drop_ports: {port} is still connected in the copy")
 
     with open(copy, "w") as handle:
         handle.write(text)

@@ -49,4 +49,4 @@ rimd_top_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 rimd_top_CORR_RTL := rtl/rimd_corr.sv rtl/rimd_corr_store.sv rtl/rimd_csa_tree.sv rtl/rimd_lane.sv \
 	rtl/rimd_sram_256x128.sv rtl/rimd_sram_256x32.sv
 rimd_top_EQUIV_FILES = $(filter-out $(rimd_top_CORR_RTL),$(rimd_top_FILES))
-rimd_top_EQUIV_LIBS = $(rimd_top_SS_LIBS) $(rimd_top_CORR_LIB)
+rimd_top_EQUIV_LIBS = $(rimd_top_SS_LIBS) $(abspath $(rimd_top_CORR_LIB))
