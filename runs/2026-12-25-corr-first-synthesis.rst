@@ -18,7 +18,11 @@ SLVT share                  9.1%         5.2%
 
 The second RTL added pipeline registers in the lanes and the sample spine,
 which raised the register count by 3,500 at about the same cell count.
-Both are near the planned 65,000 cells, so LANES stays at 8.
+Both are near the planned 65,000 cells. A trial synthesis of the same RTL
+with nine lanes gave about 71,000 cells and missed the clock by 22 ps at
+synthesis, and four lanes gave 34,081, so eight lanes (60,564, 4,400 below
+the plan) are nearest to 65,000 and LANES stays at 8. Four partitions and the
+top (29,826 at synthesis) come to about 272,000 cells, and 45 SRAMs.
 
 Synthesis reports the clock as met by its own layout estimate, while its
 timer reads -172 ps on the first RTL. That path runs from a lane's
