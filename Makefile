@@ -249,7 +249,7 @@ $$($(1)_DIR)/equiv/placed.pass: $$($(1)_DIR)/placed.def
 early-$(1): $$($(1)_DIR)/placed.def
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1).early --early $$($(1)_DIR)/placed.def
 
-signoff-$(1):
+signoff-$(1): $$($(1)_DIR)/route.done
 	signoff run signoff/$(1).toml -j $(THREADS)
 endef
 
@@ -330,8 +330,15 @@ signoff: signoff-$(LEVEL)
 else
 synth floorplan place cts route views equiv early:
 	@echo "give LEVEL=$(LEVELS)"; exit 1
-signoff: $(addprefix signoff-,$(LEVELS))
+signoff: $(addprefix signoff-,$(LEVELS)) own-checks
 endif
+
+# the project's own checks beside the sign-off command
+.PHONY: own-checks
+own-checks: check-selftest check-xcheck check-xcheck-selftest check-floorplan check-slvt \
+	$(addprefix check-route-,$(LEVELS))
+
+signoff-rimd_top: signoff-rimd_corr views-rimd_corr
 
 # routed summary against the CI bars
 .PHONY: $(addprefix check-route-,$(LEVELS))
