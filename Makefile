@@ -336,7 +336,7 @@ endif
 # the project's own checks beside the sign-off command
 .PHONY: own-checks
 own-checks: check-selftest check-xcheck check-xcheck-selftest check-floorplan check-slvt \
-	$(addprefix check-route-,$(LEVELS))
+	$(addprefix check-route-,$(LEVELS)) check-scan-corr check-scan-top check-scan-selftest
 
 signoff-rimd_top: signoff-rimd_corr views-rimd_corr
 
@@ -351,7 +351,8 @@ $(foreach level,$(LEVELS),$(eval check-route-$(level): $(BUILD)/$(level)/route.d
 # layout, the floorplan and Vt checks, the equivalence proof and the route
 # bars. The top needs the routed partition's views.
 .PHONY: ci $(addprefix ci-,$(LEVELS))
-ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS))
+ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS)) \
+	check-scan-corr check-scan-top check-scan-selftest
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench,mutants,coverage
@@ -382,3 +383,106 @@ check-xcheck-selftest: $(XCHECK_LIST)
 	@if ( $(call sim_cmd,$(XCHECK_LIST),rimd_xcheck_tb,1,+skip_reset,$(BUILD)/checks/xcheck_bad.log) ); then \
 	  echo "four-state check passed without a reset"; exit 1; \
 	else echo "four-state check fails without a reset, as it must"; fi
+
+# flat timing across the hierarchy: each level's routed netlist and
+# parasitics, the partition's under each instance path, one corner a session
+# (several corners in one session mix their clock latencies)
+.PHONY: check-flat check-flat-selftest
+FLAT_DIR := $(BUILD)/flat
+FLAT_MODES ?= func shift
+FLAT_PATHS := $(foreach part,0 1 2 3,g_part[$(part)].u_corr)
+FLAT_CORR := $(BUILD)/rimd_corr/orfs/results/asap7/rimd_corr/base
+FLAT_TOP := $(BUILD)/rimd_top/orfs/results/asap7/rimd_top/base
+FLAT_MEMORIES := $(foreach macro,$(rimd_corr_MACROS) $(rimd_top_MACROS),$(call macro_lib,$(macro)))
+FLAT_CORNER_ss := SS
+FLAT_CORNER_ff := FF
+
+# $(call flat_cmd,mode,corner,output folder,extra variables)
+flat_cmd = mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_TOP=rimd_top \
+	FLAT_PARTITION_PATHS='$(FLAT_PATHS)' \
+	FLAT_LIBS='$(call vt_libs,$(FLAT_CORNER_$(2)),LVT RVT SLVT) $(FLAT_MEMORIES)' \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
+	FLAT_PARTITION_NETLIST=$(FLAT_CORR)/6_final.v FLAT_PARTITION_SPEF=$(FLAT_CORR)/6_final.spef \
+	FLAT_SDC=constraints/rimd_top.$(1).sdc FLAT_PARTITION_SDC=constraints/rimd_corr.$(1).sdc $(4) \
+	sta -no_init -no_splash -threads 2 -exit flow/flat/flat_timing.tcl > $(3)/sta.log 2>&1
+
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(mode)_ss $(mode)_ff)
+
+$(addprefix $(FLAT_DIR)/,$(addsuffix /summary.rpt,$(FLAT_RUNS))): $(FLAT_DIR)/%/summary.rpt: FORCE
+	@echo "flat timing $*"
+	@$(call flat_cmd,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(@D)) \
+	  || { tail -5 $(@D)/sta.log; exit 2; }
+
+check-flat:
+	@$(MAKE) --no-print-directory -j 2 $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.rpt)
+	$(PYTHON) flow/flat/check_flat.py $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.rpt) \
+	  --top-netlist $(FLAT_TOP)/6_final.v --pending signoff/pending
+
+# a missing parasitics file, and a clock period cut to 600 ps at SS
+check-flat-selftest:
+	@mkdir -p $(BUILD)/checks
+	@$(call expect_exit,2,$(call flat_cmd,func,ss,$(FLAT_DIR)/selftest_missing,FLAT_TOP_SPEF=$(FLAT_TOP)/missing.spef),flat_missing_input)
+	@$(call expect_exit,0,$(call flat_cmd,func,ss,$(FLAT_DIR)/selftest_period,FLAT_CLK_PERIOD=600),flat_short_period_run)
+	@$(call expect_exit,1,$(PYTHON) flow/flat/check_flat.py $(FLAT_DIR)/selftest_period/summary.rpt \
+	  --top-netlist $(FLAT_TOP)/6_final.v,flat_short_period)
+
+# scan shift through every chain of the routed netlists
+# The bench shifts a pseudo-random stream into all chains at once and checks
+# that each comes back at its scan output after exactly the length that the
+# stitch step reported in the layout's log.
+.PHONY: check-scan-corr check-scan-top check-scan-selftest
+SCAN_DIR := $(BUILD)/scan
+SCAN_CELLS := $(SCAN_DIR)/cells.v
+scan_netlist = $($(1)_RESULTS)/6_final.v
+scan_stitch_log = $($(1)_WORK)/logs/asap7/$(1)/base/3_3_place_gp.log
+scan_macro_models = $(addprefix tb/models/,$(addsuffix .v,$(1)))
+
+scan_corr_lengths = --chains 12 --stitch $(call scan_stitch_log,rimd_corr) --netlist $(call scan_netlist,rimd_corr)
+scan_corr_files = $(SCAN_CELLS) $(call scan_macro_models,$(rimd_corr_MACROS)) $(call scan_netlist,rimd_corr) \
+	tests/scan/scan_chain_check.sv tests/scan/scan_corr_tb.sv
+scan_top_lengths = --chains 58 --stitch $(call scan_stitch_log,rimd_top) --netlist $(call scan_netlist,rimd_top) \
+	--partitions 4 --partition-stitch $(call scan_stitch_log,rimd_corr) --partition-netlist $(call scan_netlist,rimd_corr)
+scan_top_files = $(SCAN_CELLS) $(call scan_macro_models,$(rimd_corr_MACROS) $(rimd_top_MACROS)) \
+	$(call scan_netlist,rimd_corr) $(call scan_netlist,rimd_top) tests/scan/scan_chain_check.sv tests/scan/scan_top_tb.sv
+
+# $(call scan_run,folder,files,bench top,lengths file)
+scan_run = ( mkdir -p $(SCAN_DIR)/$(1) && printf '%s\n' $(2) > $(SCAN_DIR)/$(1)/files.f && \
+	$(call sim_cmd,$(SCAN_DIR)/$(1)/files.f,$(3),$(SEED),+lengths=$(4),$(SCAN_DIR)/$(1)/sim.log) )
+
+$(SCAN_CELLS): scripts/scan_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_models.py $(PLATFORM_DIR)/verilog/stdcell $@
+
+check-scan-corr: $(BUILD)/rimd_corr/route.done $(SCAN_CELLS)
+	@mkdir -p $(SCAN_DIR)/corr
+	$(PYTHON) scripts/scan_lengths.py $(SCAN_DIR)/corr/lengths.hex $(scan_corr_lengths)
+	@$(call scan_run,corr,$(scan_corr_files),scan_corr_tb,$(SCAN_DIR)/corr/lengths.hex)
+
+check-scan-top: $(BUILD)/rimd_corr/route.done $(BUILD)/rimd_top/route.done $(SCAN_CELLS)
+	@mkdir -p $(SCAN_DIR)/top
+	$(PYTHON) scripts/scan_lengths.py $(SCAN_DIR)/top/lengths.hex $(scan_top_lengths)
+	@$(call scan_run,top,$(scan_top_files),scan_top_tb,$(SCAN_DIR)/top/lengths.hex)
+
+# bad cases on copies of the routed partition: two scan inputs swapped, a
+# chain cut, a chain missing from the stitch report, no netlist, no report
+SCAN_BAD := $(SCAN_DIR)/selftest
+scan_bad_files = $(subst $(call scan_netlist,rimd_corr),$(1),$(scan_corr_files))
+
+check-scan-selftest: $(BUILD)/rimd_corr/route.done $(SCAN_CELLS)
+	@mkdir -p $(SCAN_BAD) $(BUILD)/checks
+	$(PYTHON) tests/scan/corrupt_netlist.py $(call scan_netlist,rimd_corr) $(SCAN_BAD)/swap.v --swap 100 9000
+	$(PYTHON) tests/scan/corrupt_netlist.py $(call scan_netlist,rimd_corr) $(SCAN_BAD)/cut.v --cut 5000
+	grep -v 'chain 11 holds' $(call scan_stitch_log,rimd_corr) > $(SCAN_BAD)/short_stitch.log
+	$(PYTHON) scripts/scan_lengths.py $(SCAN_BAD)/lengths.hex $(scan_corr_lengths)
+	@$(call expect_exit,1,$(call scan_run,selftest/swap,$(call scan_bad_files,$(SCAN_BAD)/swap.v),\
+	  scan_corr_tb,$(SCAN_BAD)/lengths.hex),scan_swapped_flops)
+	@$(call expect_exit,1,$(call scan_run,selftest/cut,$(call scan_bad_files,$(SCAN_BAD)/cut.v),\
+	  scan_corr_tb,$(SCAN_BAD)/lengths.hex),scan_cut_chain)
+	@$(call expect_exit,1,$(PYTHON) scripts/scan_lengths.py $(SCAN_BAD)/short.hex \
+	  $(subst $(call scan_stitch_log,rimd_corr),$(SCAN_BAD)/short_stitch.log,$(scan_corr_lengths)),scan_missing_chain_report)
+	@$(call expect_exit,1,$(call scan_run,selftest/short,$(scan_corr_files),\
+	  scan_corr_tb,$(SCAN_BAD)/short.hex),scan_missing_chain_bench)
+	@$(call expect_exit,1,$(call scan_run,selftest/absent,$(call scan_bad_files,$(SCAN_BAD)/absent.v),\
+	  scan_corr_tb,$(SCAN_BAD)/lengths.hex),scan_missing_netlist)
+	@$(call expect_exit,2,$(PYTHON) scripts/scan_lengths.py $(SCAN_BAD)/absent.hex \
+	  $(subst $(call scan_stitch_log,rimd_corr),$(SCAN_BAD)/absent_stitch.log,$(scan_corr_lengths)),scan_missing_report)

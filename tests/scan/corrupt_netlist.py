@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+"""Write a copy of a routed netlist with one scan chain fault, for the scan
+bench's bad cases.
+
+--swap A B exchanges the scan inputs of the A-th and B-th scan flip-flop in
+netlist order, which moves the rest of each chain onto the other. --cut A
+ties the scan input of the A-th one low.
+"""
+import argparse
+import re
+import sys
+
+SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", re.M | re.S)
+SCAN_INPUT = re.compile(r"\.SI\(([^()]*)\)")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    fault = parser.add_mutually_exclusive_group(required=True)
+    fault.add_argument("--swap", type=int, nargs=2, metavar=("A", "B"))
+    fault.add_argument("--cut", type=int, metavar="A")
+    args = parser.parse_args()
+
+    try:
+        with open(args.netlist) as handle:
+            text = handle.read()
+    except OSError as error:
+        sys.exit(f"corrupt netlist: cannot read {args.netlist}: {error.strerror}")
+    flops = list(SCAN_FLOP.finditer(text))
+    chosen = args.swap if args.swap else [args.cut]
+    if not flops or max(chosen) >= len(flops):
+        sys.exit(f"corrupt netlist: {len(flops)} scan flops, index {max(chosen)} asked for")
+
+    # new scan input of each chosen flop
+    targets = [flops[index] for index in chosen]
+    nets = [SCAN_INPUT.search(match.group(2)).group(1) for match in targets]
+    if args.swap:
+        replacements = [nets[1], nets[0]]
+    else:
+        replacements = ["1'b0"]
+
+    # edit from the end, so that earlier offsets stay valid
+    pieces = sorted(zip(targets, replacements), key=lambda pair: pair[0].start(), reverse=True)
+    for match, net in pieces:
+        body = SCAN_INPUT.sub(f".SI({net})", match.group(2), count=1)
+        start, end = match.span(2)
+        text = text[:start] + body + text[end:]
+        print(f"corrupt netlist: {match.group(1)} takes SI from {net}")
+
+    with open(args.output, "w") as out:
+        out.write(text)
+
+
+if __name__ == "__main__":
+    main()
