@@ -528,12 +528,4 @@ module rimd_decision
   assign busy         = busy_q | start;
   assign window_count = window_q;
 
-  // checks
-  floor_kind: assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) pop_floor |-> !head_kind);
-  metric_kind: assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) pop_metric |-> head_kind);
-  start_idle: assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) start |-> !busy_q);
-  one_serve: assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1) $onehot(serve_q));
-  flushed: assert property (@(posedge clk) disable iff (unit_rst_n !== 1'b1)
-    decide_q |-> !(a_valid_q | b_valid_q | c_valid_q | d_valid_q | list_pending) && count_q == peak_count);
-
 endmodule

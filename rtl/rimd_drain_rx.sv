@@ -130,9 +130,4 @@ module rimd_drain_rx #(
   assign head_valid = head_valid_q;
   assign head       = head_q;
 
-  no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid_q & full));
-  no_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop & ~head_valid_q));
-  select_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    read_select_q[read_ptr_q[2:0]] && (read_data_select_q == read_select_q));
-
 endmodule

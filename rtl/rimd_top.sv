@@ -405,4 +405,29 @@ module rimd_top
   // top chains are stitched in the layout
   assign scan_out[CHAINS-1:PART_SCAN] = '0;
 
+  // decision unit checks
+  // They sit here so that they can wait for the rst_n pin: from a random
+  // start every register inside, the unit's reset copy too, can read 1.
+  floor_kind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+    u_decision.pop_floor |-> !u_decision.head_kind);
+  metric_kind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+    u_decision.pop_metric |-> u_decision.head_kind);
+  start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+    u_decision.start |-> !u_decision.busy_q);
+  one_serve: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+    $onehot(u_decision.serve_q));
+  flushed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+    u_decision.decide_q |-> !(u_decision.a_valid_q | u_decision.b_valid_q | u_decision.c_valid_q
+    | u_decision.d_valid_q | u_decision.list_pending) && u_decision.count_q == u_decision.peak_count);
+
+  for (genvar k = 0; k < PARTS; k++) begin : g_rx_check
+    no_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+      !(u_decision.g_rx[k].u_rx.in_valid_q & u_decision.g_rx[k].u_rx.full));
+    no_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+      !(u_decision.g_rx[k].u_rx.pop & ~u_decision.g_rx[k].u_rx.head_valid_q));
+    select_match: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || u_decision.unit_rst_n !== 1'b1)
+      u_decision.g_rx[k].u_rx.read_select_q[u_decision.g_rx[k].u_rx.read_ptr_q[2:0]]
+      && (u_decision.g_rx[k].u_rx.read_data_select_q == u_decision.g_rx[k].u_rx.read_select_q));
+  end
+
 endmodule
