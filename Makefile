@@ -336,7 +336,8 @@ endif
 # the project's own checks beside the sign-off command
 .PHONY: own-checks
 own-checks: check-selftest check-xcheck check-xcheck-selftest check-floorplan check-slvt \
-	$(addprefix check-route-,$(LEVELS)) check-scan-corr check-scan-top check-scan-selftest
+	$(addprefix check-route-,$(LEVELS)) check-scan-corr check-scan-top check-scan-selftest \
+	check-flat check-flat-selftest
 
 signoff-rimd_top: signoff-rimd_corr views-rimd_corr
 
@@ -391,40 +392,52 @@ check-xcheck-selftest: $(XCHECK_LIST)
 FLAT_DIR := $(BUILD)/flat
 FLAT_MODES ?= func shift
 FLAT_PATHS := $(foreach part,0 1 2 3,g_part[$(part)].u_corr)
-FLAT_CORR := $(BUILD)/rimd_corr/orfs/results/asap7/rimd_corr/base
-FLAT_TOP := $(BUILD)/rimd_top/orfs/results/asap7/rimd_top/base
 FLAT_MEMORIES := $(foreach macro,$(rimd_corr_MACROS) $(rimd_top_MACROS),$(call macro_lib,$(macro)))
 FLAT_CORNER_ss := SS
 FLAT_CORNER_ff := FF
-
-# $(call flat_cmd,mode,corner,output folder,extra variables)
-flat_cmd = mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_TOP=rimd_top \
-	FLAT_PARTITION_PATHS='$(FLAT_PATHS)' \
-	FLAT_LIBS='$(call vt_libs,$(FLAT_CORNER_$(2)),LVT RVT SLVT) $(FLAT_MEMORIES)' \
-	FLAT_TOP_NETLIST=$(FLAT_TOP)/6_final.v FLAT_TOP_SPEF=$(FLAT_TOP)/6_final.spef \
-	FLAT_PARTITION_NETLIST=$(FLAT_CORR)/6_final.v FLAT_PARTITION_SPEF=$(FLAT_CORR)/6_final.spef \
-	FLAT_SDC=constraints/rimd_top.$(1).sdc FLAT_PARTITION_SDC=constraints/rimd_corr.$(1).sdc $(4) \
-	sta -no_init -no_splash -threads 2 -exit flow/flat/flat_timing.tcl > $(3)/sta.log 2>&1
-
 FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(mode)_ss $(mode)_ff)
 
-$(addprefix $(FLAT_DIR)/,$(addsuffix /summary.rpt,$(FLAT_RUNS))): $(FLAT_DIR)/%/summary.rpt: FORCE
-	@echo "flat timing $*"
-	@$(call flat_cmd,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(@D)) \
-	  || { tail -5 $(@D)/sta.log; exit 2; }
+# copies of the routed netlists and parasitics with no net named as an instance
+define FLAT_COPY
+$(FLAT_DIR)/inputs/$(1).v $(FLAT_DIR)/inputs/$(1).spef &: $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.spef \
+	flow/flat/rename_clashes.py
+	@mkdir -p $(FLAT_DIR)/inputs
+	$(PYTHON) flow/flat/rename_clashes.py $$(filter-out %.py,$$^) $(FLAT_DIR)/inputs/$(1).v $(FLAT_DIR)/inputs/$(1).spef
+endef
+$(foreach level,rimd_top rimd_corr,$(eval $(call FLAT_COPY,$(level))))
 
-check-flat:
+FLAT_INPUTS := $(foreach level,rimd_top rimd_corr,$(FLAT_DIR)/inputs/$(level).v $(FLAT_DIR)/inputs/$(level).spef)
+
+# $(call flat_cmd,mode,corner,output folder,extra variables)
+# any failure of the session is exit 2, since it leaves no summary to judge
+flat_cmd = ( mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_TOP=rimd_top \
+	FLAT_PARTITION_PATHS='$(FLAT_PATHS)' \
+	FLAT_LIBS='$(call vt_libs,$(FLAT_CORNER_$(2)),LVT RVT SLVT) $(FLAT_MEMORIES)' \
+	FLAT_TOP_NETLIST=$(FLAT_DIR)/inputs/rimd_top.v FLAT_TOP_SPEF=$(FLAT_DIR)/inputs/rimd_top.spef \
+	FLAT_PARTITION_NETLIST=$(FLAT_DIR)/inputs/rimd_corr.v FLAT_PARTITION_SPEF=$(FLAT_DIR)/inputs/rimd_corr.spef \
+	FLAT_SDC=constraints/rimd_top.$(1).sdc FLAT_PARTITION_SDC=constraints/rimd_corr.$(1).sdc $(4) \
+	sta -no_init -no_splash -threads 2 -exit flow/flat/flat_timing.tcl > $(3)/sta.log 2>&1 \
+	|| { tail -5 $(3)/sta.log; exit 2; } )
+
+$(addprefix $(FLAT_DIR)/,$(addsuffix /summary.rpt,$(FLAT_RUNS))): $(FLAT_DIR)/%/summary.rpt: $(FLAT_INPUTS) FORCE
+	@echo "flat timing $*"
+	@$(call flat_cmd,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(@D))
+
+check-flat: $(FLAT_INPUTS)
 	@$(MAKE) --no-print-directory -j 2 $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.rpt)
 	$(PYTHON) flow/flat/check_flat.py $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run)/summary.rpt) \
-	  --top-netlist $(FLAT_TOP)/6_final.v --pending signoff/pending
+	  --top-netlist $(FLAT_DIR)/inputs/rimd_top.v --pending signoff/pending
 
 # a missing parasitics file, and a clock period cut to 600 ps at SS
-check-flat-selftest:
+check-flat-selftest: $(FLAT_INPUTS)
 	@mkdir -p $(BUILD)/checks
-	@$(call expect_exit,2,$(call flat_cmd,func,ss,$(FLAT_DIR)/selftest_missing,FLAT_TOP_SPEF=$(FLAT_TOP)/missing.spef),flat_missing_input)
+	@$(call expect_exit,2,$(call flat_cmd,func,ss,$(FLAT_DIR)/selftest_missing,\
+	  FLAT_TOP_SPEF=$(FLAT_DIR)/inputs/missing.spef),flat_missing_input)
 	@$(call expect_exit,0,$(call flat_cmd,func,ss,$(FLAT_DIR)/selftest_period,FLAT_CLK_PERIOD=600),flat_short_period_run)
 	@$(call expect_exit,1,$(PYTHON) flow/flat/check_flat.py $(FLAT_DIR)/selftest_period/summary.rpt \
-	  --top-netlist $(FLAT_TOP)/6_final.v,flat_short_period)
+	  --top-netlist $(FLAT_DIR)/inputs/rimd_top.v,flat_short_period)
+	@$(call expect_exit,2,$(PYTHON) flow/flat/check_flat.py $(FLAT_DIR)/selftest_missing/summary.rpt \
+	  --top-netlist $(FLAT_DIR)/inputs/rimd_top.v,flat_missing_summary)
 
 # scan shift through every chain of the routed netlists
 # The bench shifts a pseudo-random stream into all chains at once and checks

@@ -133,9 +133,11 @@ proc partition_error {index pin} {
   return [expr {[clock_arrival $pin slow] + $latency - [channel_arrival $index slow]}]
 }
 
+# the output net gets a name of its own: a net named like an instance loses
+# its wiring in some timing tools
 proc new_buffer {block master name x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation $x $y
