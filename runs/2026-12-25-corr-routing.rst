@@ -43,16 +43,47 @@ on the leaf. The clock tree record gives the fix.
 Results
 -------
 
+The whole sign-off of the final layout
+(``signoff run signoff/rimd_corr.toml -j 4``, about 40 minutes) passed 26
+checks and failed only ``gatesim``; with that item in ``signoff/pending`` the
+last run ends ``SIGNOFF OPEN`` (27 passed, ``record`` included). Every gate-level run stopped at 0 ns on
+an assertion of the top's decision unit, on the synthesized netlist as on the
+final one::
+
+  fail synth/test=workload: fails from seed1, ones: %Error: rimd_drain_rx.sv:135:
+    Assertion failed in rimd_tb.dut.u_decision.g_rx[0].u_rx.select_match
+
+Both failing checks (``select_match`` and ``one_serve``) were disabled only
+while the decision unit's registered reset was not 1, and from a random or
+all-ones start that register is 1 before the reset reaches it, so the checks
+ran on the unit's start state. The partition's netlist was not reached, and
+the RTL bench passes. The top's checks now wait for the ``rst_n`` pin. In the
+next whole run, whose final-netlist bench was built after that change, the 11
+runs on the final netlist passed and the 11 on the synthesized netlist, built
+just before it, failed as before. The item stands in ``signoff/pending``
+until a fresh run clears it.
+
 =======================================  ==============  ==============
 figure                                   routed, first   routed, final
 =======================================  ==============  ==============
 setup WNS at SS, flow (ps)               +26.0           +5.2
 hold WNS at FF, flow (ps)                +9.0            +9.2
-setup slack, sign-off (ps)               +29.5
-hold slack, sign-off (ps)                +9.4
+setup slack, sign-off, SS (ps)           +29.5           +11.1
+hold slack, sign-off, FF (ps)            +9.4            +8.3
+clock arrival, sign-off, SS / TT / FF    \-              423 / 314 / 252
+(ps)
+clock skew, port skew (ps)               \-              18.8, 9.4
+clock slew at TT (ps)                    69.2            26.8
 router violations                        0               0
+DRC markers judged (stock rules aside)   \-              0
+static IR drop (limit 0.6%)              \-              0.31% (2.19 mV)
+power, workload (mW)                     \-              109.1
 overflow after global routing (tracks)   2               33
-cell area (um2)                          18,097          18,150
+cell and SRAM area, flow (um2)           18,097          18,150
 standard cells, no taps or fill          73,382          73,883
-mean clock arrival, SS / FF (ps)         404 / 239       423 / 252
 =======================================  ==============  ==============
+
+The first column is the layout before the port buffers and SRAM clock
+buffers, timed by sign-off's ``slack`` and ``clocks`` checks alone. Hold at
+FF (8.3 ps) is the thinnest margin. Sign-off's DRC deck ran on 66 of the
+330 windows of the die.

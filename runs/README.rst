@@ -35,6 +35,7 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``corr-routing``, SRAM clock buffers   CTS        +6.9   0      10.0  \-        \-   18,019      72,429
 ``corr-routing``, SRAM clock buffers   GRT        +4.0   0      9.8   33        \-   18,150      73,883
 ``corr-routing``, SRAM clock buffers   routing    +5.2   0      9.2   \-        0    18,150      73,883
+``corr-routing``, sign-off             sign-off   +11.1  0      8.3   33        0    18,150      73,883
 ``top-rtl-timing``, 29-bit bank        placement  -817   -545k  30    \-        \-   \-          \-
 ``top-rtl-timing``, FIFO heads         placement  -325   -82k   34    \-        \-   \-          \-
 ``top-rtl-timing``, entry gates        placement  -453   -189k  30    \-        \-   \-          \-
@@ -52,6 +53,7 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``top-route``, current RTL             CTS        +15.4  0      10.1  \-        \-   18,249      42,528
 ``top-route``, current RTL             GRT        +32.3  0      -1.0  736       \-   18,796      48,804
 ``top-route``, current RTL             routing    +45.2  0      8.1   \-        0    18,796      48,804
+``flat-timing``, routed levels         flat       +5.3   0      9.2   \-        \-   \-          \-
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
