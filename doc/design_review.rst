@@ -79,7 +79,9 @@ First review
      - high
      - The top drives each partition's ``clk`` pin early by the latency in
        the partition's timing view; hops over about 250 um get a register.
-     - flat timing at SS and FF with the top's hold-buffer count (not run yet)
+     - flat timing at SS and FF (``check-flat``): boundary paths +99.6 ps in
+       and +75.2 ps out at SS; none of the top's 12,826 hold buffers stands
+       in front of a partition pin (run ``flat-timing``)
    * - R9
      - A 590 ps logic budget ignored the scan flip-flop's clock-to-output and
        the skew of gated branches.
@@ -92,14 +94,16 @@ First review
      - medium
      - 0.6% to a partition and 1.9% to the top, with a top grid to M9 fed at
        the SoC's connection points.
-     - IR at both levels (not run yet)
+     - IR in the partition's sign-off: 0.31% of 0.6%; the top's in its
+       sign-off run
    * - R11
      - Five top chains and eight partition chains cannot hold the flip-flops
        at 1,500 a chain.
      - medium
      - Chains are counted from the first synthesis: 12 a partition (16,424
        flip-flops), 9 for ``clk`` and 1 for ``hclk`` at the top.
-     - scan shift simulation and the chain-length check (not run yet)
+     - scan shift simulation through all 70 chains and the chain-length
+       check (runs ``scan-shift``, floorplan check)
 
 Second review
 -------------
