@@ -60,8 +60,16 @@ ran on the unit's start state. The partition's netlist was not reached, and
 the RTL bench passes. The top's checks now wait for the ``rst_n`` pin. In the
 next whole run, whose final-netlist bench was built after that change, the 11
 runs on the final netlist passed and the 11 on the synthesized netlist, built
-just before it, failed as before. The item stands in ``signoff/pending``
-until a fresh run clears it.
+just before it, failed as before. The item stood in ``signoff/pending``
+until a fresh run cleared it.
+
+The whole run was repeated from an empty build folder on commit 154d90a
+(``make route-corr views-corr``, then ``signoff run`` with ``--record``, 37
+minutes on 4 threads). All 27 checks that apply passed, gate-level simulation
+22 of 22, and the verdict is SIGNOFF PASS. Every figure of
+``runs/signoff.csv`` came out equal, and the layout's flow figures equal those
+of the column below. The status lines and main figures are in
+``runs/signoff/rimd_corr-excerpt.txt``.
 
 =======================================  ==============  ==============
 figure                                   routed, first   routed, final
