@@ -16,7 +16,7 @@ module rimd_drain_rx #(
 
   logic             in_valid_q;
   logic [WIDTH-1:0] in_data_q;
-  logic [WIDTH-1:0] entry_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entry_q;
   logic [DEPTH-1:0] write_select_q;
   logic [DEPTH-1:0] write_enable_q;
   logic [DEPTH-1:0] read_select_q;
