@@ -84,7 +84,7 @@ $(1)_EQUIV_LIBS ?= $$($(1)_SS_LIBS)
 $(1)_SS_LIBS = $$(call vt_libs,SS,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$$(call macro_lib,$$(macro)))
 $(1)_NETLIST := $(BUILD)/$(1)/synth/$(1).v
 $(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc.tcl
-$(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl)) flow/common/scan_swap.tcl
+$(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl)) flow/common/scan_swap.tcl
 $(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl scan_stitch.tcl clock_plan.tcl)) \
 	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
 $(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl))

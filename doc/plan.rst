@@ -185,9 +185,14 @@ Power
 -----
 
 The partition grid has rails on M1 and M2 and straps up to M5, with supply
-pins on M5. The top grid has straps on M6 to M9, reaches the partitions' M5
-pins from M6, and is fed at points that stand for the SoC's bump
-connections. The static IR-drop limit of 2.5% is split 0.6% (3.8 mV) to a
+pins on M5. Each strap's pin shape is cut into pieces of 5.4 um, the pitch of
+the top's M6 straps, so that an abstract of the partition draws its current
+along the strap as the cells under it do. The top grid has straps on M6 to
+M9, reaches the partitions' M5 pins from M6, and is fed at points that stand
+for the SoC's bump connections. M8 and M9 carry the bump current sideways and
+take 30% of their layer for each net, the most that the 1 um spacing of wide
+straps allows. The register file in the north-west corner, farthest from the
+bumps, has M5 straps at half the pitch of those over the symbol buffer. The static IR-drop limit of 2.5% is split 0.6% (3.8 mV) to a
 partition and 1.9% (12.0 mV) to the top, because the top carries every
 partition's current and the four symbol-buffer SRAMs draw about 2.9 W/mm2
 (32 mW over 11,172 um2). SRAM power for the analysis is 2, 5, 8 and 1.5 mW

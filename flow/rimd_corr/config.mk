@@ -34,6 +34,7 @@ export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 

@@ -14,8 +14,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.6
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+# M8 and M9 carry the bump current sideways, so they are as dense as the
+# 1 um spacing of wide straps lets them be (30% of the layer for each net).
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -34,7 +36,14 @@ add_pdn_connect -grid partitions -layers {M5 M6}
 # symbol buffer and register file
 # Their supply pins are M4 bars. M5 straps over each macro reach them and
 # join the top's M6 straps.
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_256x256 fakeregfile_64x64} -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_256x256 -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+
+# The register file stands in the north-west corner, the farthest spot from
+# the bumps, and its bars are only 8 um long, so its straps are twice as dense.
+define_pdn_grid -name register_file -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid register_file -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_connect -grid register_file -layers {M4 M5}
+add_pdn_connect -grid register_file -layers {M5 M6}
