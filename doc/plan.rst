@@ -193,6 +193,12 @@ partition's current and the four symbol-buffer SRAMs draw about 2.9 W/mm2
 (32 mW over 11,172 um2). SRAM power for the analysis is 2, 5, 8 and 1.5 mW
 for the 256x32, 256x128, 256x256 and 64x64 macros.
 
+Each lane enables its sequence bank only in a cycle in which it loads or
+reads a word, and the store enables its SRAMs only to read, write or clear a
+word. Clock gates open only while a beat or a result is in their pipeline.
+With both streams idle and the lanes, store and drain finished, no bank or
+store SRAM is enabled.
+
 Test
 ----
 

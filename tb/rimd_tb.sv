@@ -10,6 +10,8 @@ module rimd_tb;
   localparam int SUBCARRIERS = 1152;
   localparam real HCLK_PERIOD = 2.222;
   localparam int MAX_ERRORS = 8;
+  localparam int QUIET_SETTLE = 2000;
+  localparam int QUIET_SPAN = 500;
 
   localparam logic [11:0] A_HOST_STATUS = 12'h018;
   localparam logic [11:0] A_FIFO_LEVEL = 12'h028;
@@ -886,6 +888,29 @@ module rimd_tb;
     end
   endtask
 
+  // The sequence banks and the store SRAMs may be enabled only to load, read
+  // or write a word, so none is enabled once both streams are idle and the
+  // lanes, the store and the drain have finished.
+  task automatic check_quiet_memories();
+    longint count = 0;
+    longint unsigned bank_start;
+    longint unsigned store_start;
+    while (symbol_queue.size() != 0 || stream_busy || packet_queue.size() != 0 || packet_busy) begin
+      @(posedge clk);
+      wait_limit("idle streams", 2000000, count);
+    end
+    repeat (QUIET_SETTLE) @(posedge clk);
+    bank_start = rimd_bank_activity::enabled_cycles;
+    store_start = rimd_store_activity::enabled_cycles;
+    repeat (QUIET_SPAN) @(posedge clk);
+    if (rimd_bank_activity::enabled_cycles != bank_start)
+      error_note($sformatf("sequence banks enabled in %0d bank-cycles with both streams idle",
+                           rimd_bank_activity::enabled_cycles - bank_start));
+    if (rimd_store_activity::enabled_cycles != store_start)
+      error_note($sformatf("store SRAMs enabled in %0d cycles with both streams idle",
+                           rimd_store_activity::enabled_cycles - store_start));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -909,6 +934,7 @@ module rimd_tb;
     $display("test %s seed %0d clk %0.4f ns, %0d report records expected", test_name, seed,
              clk_period, expected_count);
     run_script();
+    check_quiet_memories();
     if (read_index != expected_count)
       error_note($sformatf("%0d report records read, %0d expected", read_index, expected_count));
     finish_run();

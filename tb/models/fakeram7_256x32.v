@@ -1,3 +1,8 @@
+// enabled cycles of every sequence bank, read by the testbench
+package rimd_bank_activity;
+  longint unsigned enabled_cycles = 0;
+endpackage
+
 // plain write, where the kit's model ORs the data into the array
 module fakeram7_256x32 (
   rd_out,
@@ -17,6 +22,11 @@ module fakeram7_256x32 (
   reg [31:0] mem [0:255];
 
   // read during write returns the old word
+  always @(posedge clk) begin
+    if (ce_in === 1'b1)
+      rimd_bank_activity::enabled_cycles <= rimd_bank_activity::enabled_cycles + 1;
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)

@@ -1,3 +1,8 @@
+// enabled cycles of every store SRAM, read by the testbench
+package rimd_store_activity;
+  longint unsigned enabled_cycles = 0;
+endpackage
+
 // plain write, where the kit's model ORs the data into the array
 module fakeram_256x128 (
   rd_out,
@@ -17,6 +22,11 @@ module fakeram_256x128 (
   reg [127:0] mem [0:255];
 
   // read during write returns the old word
+  always @(posedge clk) begin
+    if (ce_in === 1'b1)
+      rimd_store_activity::enabled_cycles <= rimd_store_activity::enabled_cycles + 1;
+  end
+
   always @(posedge clk) begin
     if (ce_in) begin
       if (we_in)

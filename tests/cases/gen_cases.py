@@ -861,8 +861,10 @@ def case_ingress_errors():
     case.symbol(13, 0)
     case.check_counters()
 
-    # DROP_COUNT saturates
-    case.symbol(14, 3, beats=1, bubbles=False, repeat=65530)
+    # DROP_COUNT carries into its upper byte, then saturates
+    case.symbol(14, 3, beats=1, bubbles=False, repeat=300)
+    case.check_counters()
+    case.symbol(14, 3, beats=1, bubbles=False, repeat=65230)
     case.check_counters()
     case.symbol(15, 3, beats=2, bubbles=False, repeat=3)
     case.check_counters()
