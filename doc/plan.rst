@@ -192,8 +192,10 @@ M9, reaches the partitions' M5 pins from M6, and is fed at points that stand
 for the SoC's bump connections. M8 and M9 carry the bump current sideways and
 take 30% of their layer for each net, the most that the 1 um spacing of wide
 straps allows. The register file in the north-west corner, farthest from the
-bumps, has M5 straps at half the pitch of those over the symbol buffer. The static IR-drop limit of 2.5% is split 0.6% (3.8 mV) to a
-partition and 1.9% (12.0 mV) to the top, because the top carries every
+bumps, has M5 straps at half the pitch of those over the symbol buffer.
+
+The static IR-drop limit of 2.5% is split 0.6% (4.2 mV of the 0.7 V supply)
+to a partition and 1.9% (13.3 mV) to the top, because the top carries every
 partition's current and the four symbol-buffer SRAMs draw about 2.9 W/mm2
 (32 mW over 11,172 um2). SRAM power for the analysis is 2, 5, 8 and 1.5 mW
 for the 256x32, 256x128, 256x256 and 64x64 macros.
