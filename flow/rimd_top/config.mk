@@ -102,5 +102,7 @@ export PRE_CTS_TCL = $(RIMD_TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RIMD_TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 -apply_ndr half
-export HOLD_SLACK_MARGIN = 10
+# Sign-off's extraction read input-port hold paths at FF up to 4.4 ps worse
+# than the routed flow, so hold is repaired to 15 ps.
+export HOLD_SLACK_MARGIN = 15
 export MIN_CLK_ROUTING_LAYER = M5
