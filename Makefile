@@ -9,6 +9,7 @@ BUILD := build
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 FLOW_HOME ?= /opt/orfs/flow
 STAMP := $(PYTHON) scripts/stamp.py
 empty :=
@@ -337,7 +338,20 @@ endif
 .PHONY: own-checks
 own-checks: check-selftest check-xcheck check-xcheck-selftest check-floorplan check-slvt \
 	$(addprefix check-route-,$(LEVELS)) check-scan-corr check-scan-top check-scan-selftest \
-	check-flat check-flat-selftest
+	check-flat check-flat-selftest \
+	check-partition-taps check-partition-taps-selftest
+
+# The top's sign-off counts only the top's own tap cells, so this check
+# stands in for the partitions' n-wells: the merged GDS must hold every tap of
+# the routed partition.
+TOP_GDS := $(BUILD)/rimd_top/orfs/results/asap7/rimd_top/base/6_final.gds
+.PHONY: check-partition-taps check-partition-taps-selftest
+check-partition-taps: $(BUILD)/rimd_corr/route.done $(BUILD)/rimd_top/route.done
+	$(PYTHON_EXE) scripts/check_partition_taps.py $(TOP_GDS) $(BUILD)/rimd_corr/final.def
+
+check-partition-taps-selftest: $(BUILD)/rimd_top/route.done
+	@$(call expect_exit,1,$(PYTHON_EXE) scripts/check_partition_taps.py $(TOP_GDS) tests/cases/wells/one_tap.def,taps_bad_case)
+	@$(call expect_exit,2,$(PYTHON_EXE) scripts/check_partition_taps.py $(TOP_GDS) tests/cases/wells/missing.def,taps_missing_input)
 
 signoff-rimd_top: signoff-rimd_corr views-rimd_corr
 

@@ -56,9 +56,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SRAM clock pins
-# Each pin joins the leaf of its own clock whose driver stands nearest.
+# Each pin gets a leaf buffer of its own, beside the nearest register leaf of
+# its clock and fed by the same net, so that it sees the registers' arrival
+# without loading their leaf. Two symbol-buffer pins on one leaf, or one on a
+# leaf of 25 registers, broke the clock slew limit.
 set leaves [dict create clk [register_leaves $block clk] hclk [register_leaves $block hclk]]
 set dbu [$block getDbUnitsPerMicron]
+set index 0
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin_name clock
   set pin [[$block findInst $name] findITerm $pin_name]
@@ -69,10 +74,20 @@ foreach entry $::sram_clock_pins {
     lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
   lassign [lindex [lsort -integer -index 0 $near] 0] distance net
-  $pin connect $net
-  puts [format "sram clocks: %s/%s on %s, driver %.1f um away" $name $pin_name [$net getName] \
+  set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_$index"]
+  set clock_net [odb::dbNet_create $block "sram_clock_$index"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $clock_net
+  $pin connect $clock_net
+  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "sram clocks: %s/%s beside %s, driver %.1f um away" $name $pin_name [$net getName] \
     [expr {$distance / double($dbu)}]]
+  incr index
 }
+global_connect
 estimate_parasitics -placement
 
 # partition clock pins
