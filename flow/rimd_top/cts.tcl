@@ -52,6 +52,12 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
+
+# sample data hold
+# Sign-off read the hold of a few sample-data inputs at FF 15 to 20 ps worse
+# than global routing had, so the flow's repair of these paths aims 25 ps
+# further. This earlier minimum arrival stays in the flow's constraints only.
+set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {smp_data[*]}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
