@@ -216,3 +216,13 @@ the top has 9 ``clk`` chains and 1 ``hclk`` chain. The ``shift`` mode holds
 ``scan_en`` and ``test_mode`` at 1. Spare-cell clusters are placed near the
 store write control in each partition and near the decision unit's threshold
 logic, for the two changes planned after netlist freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit fea0a10, whose last change made the drain
+receive FIFO's entries a packed array so that the top's sign-off could read
+it. From then on an RTL change needs a reason from a report, a review or a
+failing test, and is recorded in ``runs/`` with that reason. The outlines are
+frozen with it: 147.96 x 212.49 um for the partition and 631.30 x 315.65 um
+for the top.
