@@ -54,6 +54,10 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``top-route``, current RTL             GRT        +32.3  0      -1.0  736       \-   18,796      48,804
 ``top-route``, current RTL             routing    +45.2  0      8.1   \-        0    18,796      48,804
 ``flat-timing``, routed levels         flat       +5.3   0      9.2   \-        \-   \-          \-
+``corr-routing``, pin pieces           sign-off   +11.1  0      8.3   33        0    18,150      73,883
+``top-signoff``, first whole run       sign-off   +29.0  0      4.6   \-        0    18,796      48,804
+``top-signoff``, grid and SRAM clocks  GRT        +0.2   0      9.0   640       \-   18,893      \-
+``top-signoff``, grid and SRAM clocks  routing    +40.7  0      10.1  \-        0    18,893      48,534
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built

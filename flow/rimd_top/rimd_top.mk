@@ -36,6 +36,21 @@ $(BUILD)/rimd_top/rimd_top_placed.png: $(BUILD)/rimd_top/placed.def flow/rimd_to
 	  openroad -no_init -no_splash -exit flow/rimd_top/image.tcl > $(BUILD)/rimd_top/image.log 2>&1
 	@test -s $@
 
+# layout picture of the routed top
+image-top: doc/rimd_top.png
+
+doc/rimd_top.png: $(BUILD)/rimd_top/rimd_top.png
+	convert $< -resize 1200x -colors 64 $@
+
+$(BUILD)/rimd_top/rimd_top.png: $(BUILD)/rimd_top/route.done flow/rimd_top/image_routed.tcl
+	QT_QPA_PLATFORM=offscreen RIMD_TOP_DEF=$(BUILD)/rimd_top/final.def RIMD_TOP_IMAGE=$@ \
+	  RIMD_TOP_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  $(BUILD)/rimd_corr/views/rimd_corr.lef" \
+	  openroad -no_init -no_splash -exit flow/rimd_top/image_routed.tcl > $(BUILD)/rimd_top/image_routed.log 2>&1
+	@test -s $@
+
 # floorplan and scan targets held by the own check
 rimd_top_CHECK_ARGS := --top-layer M7 --partition rimd_corr --channel 10 12 \
 	--pin-map 'smp_*=north' --pin-map 'seq_*=north' --pin-map '*=west' \
