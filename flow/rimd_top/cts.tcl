@@ -53,11 +53,15 @@ read_sdc $::env(LEVEL_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
-# sample data hold
+# stream input hold
 # Sign-off read the hold of a few sample-data inputs at FF 15 to 20 ps worse
-# than global routing had, so the flow's repair of these paths aims 25 ps
-# further. This earlier minimum arrival stays in the flow's constraints only.
-set_input_delay {*}[at_mean_arrival clk] -min -25 [get_ports {smp_data[*]}]
+# than global routing had, and flat timing, whose mean clock arrival counts
+# the partitions' registers, read other stream inputs up to 10 ps short. The
+# flow's repair of every stream input but the two valids, whose paths bind
+# setup, aims 25 ps further. This earlier minimum arrival stays in the
+# flow's constraints only.
+set_input_delay {*}[at_mean_arrival clk] -min -25 \
+  [get_ports {smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tdata[*] seq_tdest[*] seq_tlast}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -81,7 +85,7 @@ foreach entry $::sram_clock_pins {
   }
   lassign [lindex [lsort -integer -index 0 $near] 0] distance net
   set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_$index"]
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set clock_net [odb::dbNet_create $block "sram_clock_$index"]
   $clock_net setSigType CLOCK
   [$buffer findITerm A] connect $feed
