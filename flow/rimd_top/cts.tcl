@@ -57,11 +57,11 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # Sign-off read the hold of a few sample-data inputs at FF 15 to 20 ps worse
 # than global routing had, and flat timing, whose mean clock arrival counts
 # the partitions' registers, read other stream inputs up to 10 ps short. The
-# flow's repair of every stream input but the two valids, whose paths bind
-# setup, aims 25 ps further. This earlier minimum arrival stays in the
-# flow's constraints only.
+# flow's repair of every stream input but smp_valid, whose path to the
+# ingress clock gate binds setup, aims 25 ps further. This earlier minimum
+# arrival stays in the flow's constraints only.
 set_input_delay {*}[at_mean_arrival clk] -min -25 \
-  [get_ports {smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tdata[*] seq_tdest[*] seq_tlast}]
+  [get_ports {smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tvalid seq_tdata[*] seq_tdest[*] seq_tlast}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
