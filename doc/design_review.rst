@@ -94,8 +94,8 @@ First review
      - medium
      - 0.6% to a partition and 1.9% to the top, with a top grid to M9 fed at
        the SoC's connection points.
-     - IR in the partition's sign-off: 0.31% of 0.6%; the top's in its
-       sign-off run
+     - IR in the sign-off runs: partition 0.31% of 0.6%, top 1.87% (VDD)
+       and 1.45% (VSS) of 1.9%
    * - R11
      - Five top chains and eight partition chains cannot hold the flip-flops
        at 1,500 a chain.
