@@ -87,3 +87,44 @@ clock pin now has a BUFx8 of its own beside its nearest register leaf, fed
 from that leaf's input net. Sign-off's hold at FF also read 1.5 ps short on
 three input-port paths (``smp_data[39]`` into the ingress register), 4.4 ps
 worse than the routed flow, so the top repairs hold to 15 ps in place of 10.
+
+That margin was not enough on its own: the next layout read -5.3 ps on three
+``smp_data`` inputs, 15 to 20 ps worse than global routing had, and flat
+timing, whose mean clock arrival counts the partitions' registers, read
+``smp_last``, ``smp_symbol``, ``seq_tdata`` and then ``seq_tvalid`` up to
+9.9 ps short. The flow now repairs the hold of every stream input but
+``smp_valid``, whose path to the ingress clock gate binds setup, against a
+minimum arrival 25 ps earlier than the SDC's. The sign-off constraints are
+unchanged. A whole run started on a layout whose SRAM clock buffers bore the
+names of their nets was stopped when sign-off's parasitics check found the
+six nets without parasitics; the buffers are now named apart.
+
+======================================  ========  =========  =========  =========
+layout                                  flow WNS  flow hold  sign-off   flat hold
+                                        SS (ps)   FF (ps)    hold (ps)  FF (ps)
+======================================  ========  =========  =========  =========
+first whole run (commit 154d90a)        +45.2     +8.1       +4.6       +9.2
+new grid, SRAM clocks on leaves         +40.5     +2.9       -1.5       \-
+own SRAM clock buffers, 15 ps margin    +43.8     +0.7       -5.3       \-
+stream data inputs 25 ps further        +40.7     +10.1      met        -9.9
+all stream inputs but the valids        +36.0     +6.3       met        -7.0
+and ``seq_tvalid`` (commit 85b4526)     +26.9     +12.5      +1.3       +1.4
+======================================  ========  =========  =========  =========
+
+
+The sign-off hold on the last line is the worst of both modes (shift at FF;
+the functional mode read +10.2 ps).
+
+Last run
+--------
+
+The whole run on commit 85b4526 took 89 minutes, most of them in DRC, beside a
+CI trial. 28 checks passed, among them slack (+40.9 ps setup at SS, +10.2 ps
+functional and +1.3 ps shift hold at FF), clocks (skew 59.7 ps, slew
+29.5 ps at TT), IR drop (1.87% on VDD and 1.45% on VSS, worst at the
+register file), gate-level simulation, mutants (100% of all, 95% of
+control) and DRC on 410 windows with no judged marker. The verdict is
+SIGNOFF OPEN, with the wells item as the only open one, listed as a tool row.
+Flat timing on the same layouts read +5.3 ps setup at SS and +1.4 ps hold at
+FF, with 13,352 hold buffers at the top, and the scan shift simulation passed
+through all 70 chains. The excerpt is in ``runs/signoff/rimd_top-excerpt.txt``.

@@ -58,6 +58,9 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``top-signoff``, first whole run       sign-off   +29.0  0      4.6   \-        0    18,796      48,804
 ``top-signoff``, grid and SRAM clocks  GRT        +0.2   0      9.0   640       \-   18,893      \-
 ``top-signoff``, grid and SRAM clocks  routing    +40.7  0      10.1  \-        0    18,893      48,534
+``top-signoff``, final layout          GRT        +3.3   0      13.4  441       \-   18,945      \-
+``top-signoff``, final layout          routing    +26.9  0      12.5  \-        0    18,945      49,206
+``top-signoff``, final layout          sign-off   +40.9  0      1.3   441       0    18,945      49,206
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
