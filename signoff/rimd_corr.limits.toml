@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 130000
+cells = 65000
 
 [limits]
 ir_drop_pct = 0.6
@@ -22,3 +22,9 @@ name = ["clk"]
 modes = ["func"]
 period_ns = 0.7407
 uncertainty_ns = [0.008, 0.025]
+
+# outline frozen with the RTL: 147.96 x 212.49 um, 56% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+min = 31280
+max = 31600

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 60000
+cells = 30000
 
 [limits]
 ir_drop_pct = 1.9
@@ -49,3 +49,9 @@ load_ff = 8.0
 figure = "symbol_cycles"
 value = "192 * bench_antenna_symbol_cycles + bench_window_close_cycles / 64"
 max = 48195
+
+# outline frozen with the RTL: 631.30 x 315.65 um, four partitions in a row and the strip
+[[goal]]
+figure = "die_area_um2"
+min = 198270
+max = 200270
