@@ -226,3 +226,249 @@ it. From then on an RTL change needs a reason from a report, a review or a
 failing test, and is recorded in ``runs/`` with that reason. The outlines are
 frozen with it: 147.96 x 212.49 um for the partition and 631.30 x 315.65 um
 for the top.
+
+ECO revision
+------------
+
+Two changes are approved after netlist freeze and are built as engineering
+change orders on the signed-off layouts. The base revision ships without
+them and the ECO revision has both. Each change may add or move at most 300
+instances in its level's layout, new flip-flops join existing clock leaves
+and scan chains, and the macros, pins and outline stay as they are. Both
+changes therefore alter only the logic in front of existing registers,
+except for seven flip-flops in the partition that synthesis removed from the
+base netlist.
+
+Window gate
+~~~~~~~~~~~
+
+A pass at position ``p`` of a window of length ``W`` updates the store word
+and the floor sum of each candidate only if ``p < W``. For ``p >= W`` the
+word keeps its value, which is 0 since the drain of the previous window or
+the store clear, and no floor sum grows. The floor sum ``F_c`` is then the
+sum of the candidate's metrics at positions 0 to ``W - 1``, and
+``floor_c = F_c / W`` (truncated) is its mean metric over the window, where a
+position that received no antenna-symbol counts as 0. The divider is
+unchanged and divides by the ``W`` that the decision unit latched with the
+window.
+
+In ``rimd_corr_store`` one register input changes:
+
+================  ===================================  ===================================================================================
+register          base D input                         ECO D input
+================  ===================================  ===================================================================================
+``update_write``  ``update_write_want``                ``update_write_want & ({1'b0, update_position} < update_window_length)``
+================  ===================================  ===================================================================================
+
+``update_write`` drives the write enable of both store SRAMs, the enable of
+the floor clock gate and the floor update condition, so the one gate removes
+the store write and the floor update together (design review, R3). The
+update's read, ``update_pending``, ``mem_enable`` and the write-data and
+floor-delta registers are unchanged. In the write cycle of a dropped pass the
+SRAMs are enabled without a write and read a word that no register captures,
+because the arbitration never grants a read in the cycle that issues a
+write.
+
+``update_position`` and ``update_window_length`` come from the pass record in
+``rimd_corr`` (``pass_position`` and ``pass_window_length``). Both are loaded
+from the pin registers with the last beat of the pass and held until the next
+pass ends, which is after the pass's update, as the write address already
+requires. Because nothing read ``pass_window_length`` in the base revision,
+synthesis removed its seven flip-flops, and the signed-off partition has
+none. The ECO adds them beside ``pass_position``, on its clock leaf and in its
+scan chain, with the same load enable. With the 7-bit compare and the AND,
+the change is about 35 instances. The spare cluster at the store write
+control holds 24 gates and no flip-flop, so the flip-flops are new instances.
+A compare against ``cfg_win_len_pin`` in the write cycle would need no new
+flip-flop, but it would be correct only because the sequencer starts the next
+window's passes after the last update of the previous one, which the
+partition's interface does not require.
+
+Every pass is gated by the ``WIN_LEN`` latched with its own last beat. The
+sequencer presents the open window's length from the window's first beat on
+and the closing window's length with the close, so each pass uses the length
+of its own window, also when its update completes after that window's close.
+The drain uses the length latched at the close. A position between two
+lengths, such as 20 in a window of 6 followed by one of 40, is dropped in the
+first window and stored in the second.
+
+Threshold rounding
+~~~~~~~~~~~~~~~~~~
+
+A metric ``M`` of candidate ``c`` at a position below ``W`` is offered when
+``M > ceil(floor_c * T / 16)``. The base revision offers it when
+``M >= floor(floor_c * T / 16)``. A metric equal to the rounded-up threshold
+is therefore not offered, and with ``T`` = 0 or a floor of 0 only metrics of
+at least 1 are offered.
+
+The new rule is ``16 * M - P - 16 >= 0`` with ``P = floor_c * T``, where the
+base rule is ``16 * M + 15 - P >= 0``. The four low bits of the metric row
+and the two carry-ins can move the difference by -2 to +15 only, so 16 is
+added to the product in bit 4 of its last row, which is always 0, and the
+low bits of the metric row become 0. The threshold pipeline keeps its stages,
+registers and final carry chain. In ``rimd_decision``:
+
+=============================  ====================================================  ===============================================  =======================================
+compressor                     base                                                  ECO revision                                     registers whose D input changes
+=============================  ====================================================  ===============================================  =======================================
+last product row, stage b      ``compress(level3_sum, level3_carry, b_row_q[3])``    third input ``b_row_q[3] | 37'h10``              ``c_sum_q[4]``, ``c_carry_q[5]``
+difference, stage c            first input ``{9'd0, c_metric_q, 4'hF}``               first input ``{9'd0, c_metric_q, 4'h0}``          ``d_generate_q[0]``, ``d_propagate_q[0]``
+=============================  ====================================================  ===============================================  =======================================
+
+In bit 4 of the product compressor the sum becomes the XNOR of
+``level3_sum[4]`` and ``level3_carry[4]`` and the carry their OR. Bits 0 to 3
+of the difference lose a constant input. The change is about 25 instances.
+The top's layout holds no spare cluster at the decision unit, so they are new
+instances.
+
+Let ``F`` be the floor at stage a, ``0 <= F <= 2^28`` after the clamp,
+``T`` in [0, 255], ``M`` in [0, 2^24) and ``P = F * T <= 2^36 - 2^28``.
+Sums are taken modulo 2^37, the width of the rows.
+
+#. Each 3:2 compressor keeps the sum of its inputs, so the base rows give
+   ``S + C = P``.
+#. ``b_row_q[3]`` is ``level2_carry[1]``, the majority of
+   ``level1_carry[1]``, ``partial[6]`` and ``partial[7]`` (zero below bits 5,
+   6 and 7) shifted left by one, so it is zero below bit 7. The OR with
+   ``37'h10`` adds exactly 16, and ``S + C = P + 16``.
+#. The difference stage forms ``X + ~S + ~C + 2`` with ``X = 16 * M``, which
+   is ``V = 16 * M - P - 16``.
+#. The exact value ``v = 16 * M - P - 16`` lies between
+   ``-2^36 + 2^28 - 16`` and ``2^28 - 32``, inside [-2^36, 2^36), so bit 36
+   of ``V`` is the sign of ``v`` and a metric is offered exactly when
+   ``v >= 0``.
+#. ``v >= 0`` is ``M - 1 >= P / 16``, which for the integer ``M - 1`` is
+   ``M - 1 >= ceil(P / 16)``, that is ``M > ceil(P / 16)``.
+
+With ``F`` = 0 or ``T`` = 0, ``v = 16 * M - 16`` and exactly the metrics of
+at least 1 are offered. With ``M`` = 0, ``v = -P - 16`` is negative and
+nothing is offered, as ``0 > ceil(P / 16)`` never holds. A quotient ``q`` of
+2^28 or more (up to 2^30 - 1) reaches stage a as 2^28. For ``T >= 1`` both
+``ceil(q * T / 16)`` and ``ceil(2^28 * T / 16)`` are at least 2^24, above
+every metric, and for ``T`` = 0 both thresholds are 0, so the decision equals
+the rule on the unclamped floor for every floor in [0, 2^30). The clamp is
+part of this proof. Without it the 37-bit difference wraps once
+``F * T > 2^36 - 16``, and a floor of 2^29 - 1 with ``T`` = 255 would offer
+``M`` = 0. The base form depends on the clamp in the same way.
+
+Interface differences
+~~~~~~~~~~~~~~~~~~~~~
+
+No port, register, record field or reset value changes. The ECO revision's
+interface document differs from the base in these places:
+
+====================================  ============================================================  ==================================================================================
+section                               base revision                                                  ECO revision
+====================================  ============================================================  ==================================================================================
+Correlation                           positions at or beyond ``WIN_LEN`` are updated and counted     a pass at or beyond its window's ``WIN_LEN`` changes neither the word nor ``F``
+Report, floor                         ``F_c`` over every position updated in the window              ``F_c`` over positions below ``W``, so ``floor_c`` is the mean over the window
+Report, threshold                     ``thr_c = (floor_c * T) >> 4``, offered if ``M >= thr_c``      ``thr_c = (floor_c * T + 15) >> 4``, offered if ``M > thr_c``
+Partition ports, ``cfg_win_len``      ``WIN_LEN`` of the open window                                 also taken with the last beat of each pass
+Store update, clear and drain         one write enable for the read-add-write and floor sums        that enable is low for a pass whose ``bc_pos`` is at or beyond its ``cfg_win_len``
+====================================  ============================================================  ==================================================================================
+
+At the partition ports the floor-sum items carry the smaller sums, and the
+metric items and their order are unchanged. At the top the floor field of a
+peak record carries the new floor.
+
+Model and expected results
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model holds both rules behind two options,
+``store_beyond_window`` (false in the ECO revision) and
+``threshold_round_up`` (true), and the case generator sets both with
+``--eco``. The model does not change. Of the existing runs, four expect other
+records in the ECO revision:
+
+==================  ==============================  ========================
+run                 changed by                      records read, base/ECO
+==================  ==============================  ========================
+``windows``         both rules                      75 / 62
+``random_2``        both rules                      166 / 158
+``random_1``        window gate                     115 / 115
+``ingress_errors``  window gate (``WIN_LEN`` 1)     27 / 27
+==================  ==============================  ========================
+
+The other runs expect the same records. The partition's unit bench
+sets ``cfg_win_len`` only with the close, so in the ECO revision it must
+present each window's length from the window's first pass on, and its
+reference drops passes at or beyond ``W``. The decision unit's bench takes
+the new rule in its reference, and nothing else in it changes.
+
+Directed runs
+~~~~~~~~~~~~~
+
+Two runs separate the revisions, each on one rule only. The generator builds
+each under the four combinations of the model's options and stops unless the
+run's records change with its own rule and not with the other.
+
+``thresh_round`` uses ``WIN_LEN`` 1, so that every floor equals its metric,
+and ``SCALE`` 24 with a matched row at low amplitude, so that metrics stay
+below 64. Its windows cover these edges:
+
+* With ``T`` = 1.0 every metric equals its threshold and the product has no
+  remainder. The base revision reports eight peaks, the ECO revision none.
+* With ``T`` = 15/16 a metric ``M`` from 1 to 15 equals
+  ``ceil(15 * M / 16)`` with a remainder of ``16 - M``, so only the base
+  revision offers it. A metric from 17 to 31 lies one above its rounded-up
+  threshold and is offered in both.
+* With ``T`` = 0 metrics of 0 fill the base revision's list and are absent
+  from the ECO revision's.
+
+``window_floor`` uses ``THRESH`` 1.5 and windows of 6, 40, 6, 4 and 64
+positions, in this order. A candidate's signal at an inside position is
+offered only in the ECO revision when the same candidate is strong at
+position ``W`` and beyond, because the base floor counts those. The window of
+40 after 6 has signals at 6, 20 and 39 and at 40 and 63, so a gate that used
+the previous window's length, or ``p <= W``, changes its records. The
+following window of 6 puts a strong signal of one candidate at 20, which must
+not raise that candidate's floor. The window of 4 saturates energies at a
+position beyond it, and the window of 64 is the same in both revisions.
+Every peak record carries its floor, so each window also checks the floor
+sums.
+
+The decision unit's bench gains a window of edges with large values: floors
+near 2^24, 2^28 and above the clamp, ``T`` of 0, 1, 15, 17 and 255, and
+metrics at ``floor(P / 16)``, ``ceil(P / 16)`` and ``ceil(P / 16) + 1`` with
+and without a remainder, with 0 and with 2^24 - 1. It is added in the base
+tree, and the patch changes only the rule of the bench's reference.
+
+The two runs join the base tree's cases with the base records. Each revision
+must fail the other's records:
+
+================  ======================  ==========================================================
+RTL               records                 outcome
+================  ======================  ==========================================================
+base              base                    pass
+base              ECO                     fail in ``windows``, ``thresh_round``, ``window_floor``
+ECO revision      base                    fail in ``windows``, ``thresh_round``, ``window_floor``
+ECO revision      ECO                     pass
+================  ======================  ==========================================================
+
+Building the revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The files under ``rtl/`` stay frozen. The ECO revision is a copy of the
+tracked files with two patches applied, each a unified diff against the base
+commit that ``patch`` applies with no fuzz, so a patch that no longer fits
+stops the build.
+
+* ``eco/rimd_corr.patch`` changes the ``update_write`` input in
+  ``rimd_corr_store``, the interface text of the window gate and the
+  partition's unit bench, and adds ``window_floor`` to the bench lists of
+  both design descriptions.
+* ``eco/rimd_top.patch`` changes the two constants in ``rimd_decision`` and
+  the comment above them, the interface text of the threshold and the
+  decision unit's bench, and adds ``thresh_round`` to the bench lists.
+
+``make eco-tree`` copies the tracked files into ``build/eco/src``, applies
+the two patches in this order and writes the ECO revision's cases there with
+``gen_cases.py --eco``. ``make eco-bench`` runs every run of the ECO bench
+lists in the copy, and ``make eco-cross`` runs the three separating runs on
+each revision against the other's records and passes only if each of them
+fails. Synthesis, the equivalence check of the changed layouts and sign-off
+of the ECO revision run inside the copy with its own build folder. The copy's
+``rimd_top`` instantiates the patched ``rimd_corr``, and the ECO top is laid
+out on the ECO partition's views, so the top is signed off with the changed
+partition inside. When ``window_floor`` passes on the ECO revision, the
+review table names it under R3.
