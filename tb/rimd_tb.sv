@@ -1,5 +1,7 @@
 `timescale 1ns/1ps
 
+`include "tb/models/ICGx1_ASAP7_75t_R.v"
+
 module rimd_tb;
 
   localparam int SCRIPT_DEPTH = 4096;
@@ -889,12 +891,14 @@ module rimd_tb;
   endtask
 
   // The sequence banks and the store SRAMs may be enabled only to load, read
-  // or write a word, so none is enabled once both streams are idle and the
-  // lanes, the store and the drain have finished.
-  task automatic check_quiet_memories();
+  // or write a word, and a clock gate may open only while a beat or a result
+  // is in its pipeline, so none of them is enabled once both streams are idle
+  // and the lanes, the store and the drain have finished.
+  task automatic check_quiet_activity();
     longint count = 0;
     longint unsigned bank_start;
     longint unsigned store_start;
+    longint unsigned gate_start;
     while (symbol_queue.size() != 0 || stream_busy || packet_queue.size() != 0 || packet_busy) begin
       @(posedge clk);
       wait_limit("idle streams", 2000000, count);
@@ -902,13 +906,27 @@ module rimd_tb;
     repeat (QUIET_SETTLE) @(posedge clk);
     bank_start = rimd_bank_activity::enabled_cycles;
     store_start = rimd_store_activity::enabled_cycles;
+    gate_start = rimd_gate_activity::enabled_cycles;
+    rimd_gate_activity::name_open = 1'b1;
     repeat (QUIET_SPAN) @(posedge clk);
+    rimd_gate_activity::name_open = 1'b0;
     if (rimd_bank_activity::enabled_cycles != bank_start)
       error_note($sformatf("sequence banks enabled in %0d bank-cycles with both streams idle",
                            rimd_bank_activity::enabled_cycles - bank_start));
     if (rimd_store_activity::enabled_cycles != store_start)
       error_note($sformatf("store SRAMs enabled in %0d cycles with both streams idle",
                            rimd_store_activity::enabled_cycles - store_start));
+    // a netlist's clock gates are simulated from their Liberty view, which counts nothing
+    if (rimd_gate_activity::gates == 0) begin
+      $display("clock gates not counted: no clock gate model in this build");
+    end else begin
+      $display("%0d clock gates, open in %0d gate-cycles", rimd_gate_activity::gates,
+               rimd_gate_activity::enabled_cycles);
+      if (rimd_gate_activity::enabled_cycles != gate_start)
+        error_note($sformatf("clock gates open in %0d gate-cycles with both streams idle, last %s",
+                             rimd_gate_activity::enabled_cycles - gate_start,
+                             rimd_gate_activity::last_open));
+    end
   endtask
 
   initial begin
@@ -934,7 +952,7 @@ module rimd_tb;
     $display("test %s seed %0d clk %0.4f ns, %0d report records expected", test_name, seed,
              clk_period, expected_count);
     run_script();
-    check_quiet_memories();
+    check_quiet_activity();
     if (read_index != expected_count)
       error_note($sformatf("%0d report records read, %0d expected", read_index, expected_count));
     finish_run();
