@@ -202,9 +202,14 @@ for the 256x32, 256x128, 256x256 and 64x64 macros.
 
 Each lane enables its sequence bank only in a cycle in which it loads or
 reads a word, and the store enables its SRAMs only to read, write or clear a
-word. Clock gates open only while a beat or a result is in their pipeline.
-With both streams idle and the lanes, store and drain finished, no bank or
-store SRAM is enabled.
+word. Clock gates open only while a beat or a result is in their pipeline. In
+a partition, the spine and lane-pair gates open in the cycle in which a
+broadcast beat moves into their registers. A lane's front-end gate is open
+from the bank read of a beat until the beat has left the squarers, its
+accumulator gate while a squared beat is added, and its result gate in the
+four cycles after the last beat of a pass has been added. With both streams
+idle and the lanes, store and drain finished, no bank or store SRAM is
+enabled and every clock gate is closed (``scan_en`` low).
 
 Test
 ----
