@@ -52,6 +52,7 @@
       "+test=reset_core",
       "+test=reset_host",
       "+test=reset_min",
+      "+test=reset_insert",
       "+test=run_control",
       "+test=thresh_zero",
       "+test=windows"

@@ -52,6 +52,9 @@ SEQ_SEED = 0x5EC0
 # replay of two buffered antenna-symbols plus the close hand-off
 SETTLE_CYCLES = 700
 
+# clk cycles from the drain seen active to a reset among the peak list's insertions
+INSERT_RESET_DELAY = 5000
+
 
 def xorshift32(state):
     state ^= (state << 13) & 0xFFFFFFFF
@@ -697,6 +700,52 @@ def case_reset_core():
     return case
 
 
+def case_reset_insert():
+    case = Case("reset_insert", seed=20)
+    boot(case)
+    case.write(rm.IRQ_EN, 1)
+    case.configure(win_len=64, scale=16, thresh=0)
+    case.load()
+    case.reader_on()
+    case.start()
+    case.primer()
+    case.positions(range(3), signals={1: (21, 900)})
+    case.symbol(case.random.randrange(192), 0)
+
+    # With THRESH 0 every metric of the drain is offered, so the peak list
+    # inserts in nearly every cycle of its 6,144 offers. rst_n falls at eight
+    # successive clk offsets well inside them.
+    for offset in range(8):
+        case.reader_off()
+        for position in (63, 0):
+            case.symbol(case.random.randrange(192), position, model=False)
+        case.poll(rm.CORE_STATUS, 8, 8)
+        case.wait_clk(INSERT_RESET_DELAY + offset)
+        case.op(OP_RSTSET, a=CORE)
+        case.model.core_reset()
+        case.model.core_in_reset = True
+        case.settled = True
+        case.wait_clk(24)
+        case.model.core_in_reset = False
+        case.op(OP_RSTCLR, a=CORE)
+        case.model.transfer()
+        case.wait_stream()
+        case.wait_hclk(40)
+        case.poll(rm.CORE_STATUS, 1, 3)
+        case.read(rm.FIFO_LEVEL, 0)
+        case.read(rm.HOST_STATUS, 0, 1)
+        case.read(rm.WINDOW_COUNT, 0)
+
+        # the next window reports its own peaks alone
+        case.reader_on()
+        case.primer()
+        case.positions(range(3), signals={offset % 3: (22 + offset, 900)})
+        case.symbol(case.random.randrange(192), 0)
+    case.stop()
+    case.finish()
+    return case
+
+
 def case_reset_host():
     case = Case("reset_host", seed=17)
     boot(case)
@@ -959,6 +1008,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_host": case_reset_host,
     "reset_min": case_reset_min,
+    "reset_insert": case_reset_insert,
     "ingress_errors": case_ingress_errors,
     "random_1": lambda: case_random(1),
     "random_2": lambda: case_random(2),
