@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by readers who had no
-part in it. Each finding below was shown with a concrete failing case. The
-table gives the case, its severity, the change to the plan and the testbench
-run or layout run that covers it. Testbench runs are named as in the test
-plan (tb/README.rst); layout runs are recorded in runs/.
+The plan was reviewed twice against the requirements, and its ECO revision
+once more, by readers who had no part in it. Each finding below was shown
+with a concrete failing case. The table gives the case, its severity, the
+change to the plan and the testbench run or layout run that covers it.
+Testbench runs are named as in the test plan (tb/README.rst); layout runs are
+recorded in runs/.
 
 First review
 ------------
@@ -150,3 +151,107 @@ Second review
      - With no free entry nothing is written and the dropped count grows;
        the next end-of-window record written carries the flag and count.
      - run ``fifo_overflow``
+
+ECO review
+----------
+
+No fault was found in the threshold arithmetic or in the window gate itself.
+The carry-save rows agreed with the rounded-up rule for floors up to and
+above the clamp, ``T`` of 0 to 255 and metrics at the edges, and a copy of
+the RTL with both changes passed the twelve runs against the ECO records.
+The findings concern the build and the tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The top's patch, made against the base commit like the partition's,
+       does not apply with no fuzz after it. Both add a run to the same bench
+       lists of the two design descriptions and both change neighbouring
+       items of the interface's Report list (floor and threshold), so a hunk
+       fails in each of these files and the ECO tree is never built.
+     - medium
+     - The top's patch is made against the base commit with the partition's
+       patch applied, and the build applies them in that order only.
+     - ``make eco-tree`` from a clean copy
+   * - E2
+     - A half-built threshold change, with 16 added to the product but the
+       metric row still ending in ``4'hF``, offers
+       ``M > floor(floor_c * T / 16)``. It passes all twelve existing runs
+       against the ECO records. Of the planned edges at the top only the
+       ``T`` = 15/16 window of ``thresh_round`` separates it, and only while
+       fewer than eight metrics of that window reach 16. The generator compares whole runs, and the
+       ``T`` = 1.0 window alone meets its check, so a ``thresh_round`` that
+       hides the 15/16 edge is accepted.
+     - medium
+     - Each edge gets a window of its own, and the 15/16 window has at most
+       seven metrics of 16 or more. The generator stops unless the records
+       of every edge window differ between the revisions, and unless the run
+       under the half-built rule differs from the ECO records.
+     - run ``thresh_round``, and the decision unit's bench with a metric at
+       ``ceil(floor_c * T / 16)`` and a remainder
+   * - E3
+     - A gate that compares the position with the partition's pin register
+       of ``cfg_win_len`` in place of the pass record passes all twelve runs
+       and the partition's unit bench as the plan changes it. A window of 5
+       whose last pass is at position 4, with the close in the next cycle
+       and the next window's length of 3 one cycle after the close, tells
+       them apart. The pass record stores position 4 and the pin compare
+       drops it, which changes eight floor sums and eight metrics of the
+       drain.
+     - medium
+     - The partition's unit bench gains that window, which the partition's
+       ports allow, so the register that the change adds is tested for the
+       case it is added for.
+     - the partition's unit bench
+   * - E4
+     - Seven flip-flops are more than the gate needs. The decision depends
+       only on ``bc_pos`` and ``cfg_win_len`` at the last beat of the pass, so
+       one flip-flop loaded with the pass record from
+       ``{1'b0, bc_pos_pin} < cfg_win_len_pin`` gives the same write enable.
+       A copy built that way passed the E3 window, ``windows`` and
+       ``ingress_errors``.
+     - low
+     - The compare is latched in one flip-flop beside ``pass_position``,
+       whose output gates ``update_write``. The change then adds one scan
+       flip-flop instead of seven and takes the compare off the path into
+       ``update_write``.
+     - the E3 window, and the equivalence check of the changed layout
+   * - E5
+     - The scan bench takes the chain lengths from the stitch lines of the
+       global placement log, which an ECO on the routed layout does not
+       rewrite. With seven added scan flip-flops the length step stops
+       ("chains hold 16424 flops, the netlists have 16431 scan flops"), and
+       the top takes its 48 partition chains from the same log.
+     - medium
+     - The ECO step that links the new flip-flops into a chain also writes
+       that chain's new length as a stitch line to a log of the ECO build,
+       and the scan steps of both ECO levels read it.
+     - scan shift simulation of both ECO levels
+   * - E6
+     - In ``reset_insert`` all eight resets fall while the decision unit
+       offers position 18, whose metrics are all 0. With ``THRESH`` 0 the
+       ECO revision offers no metric of 0, so its peak list gets no offer
+       in the 16 cycles before any reset. The base revision offers 14 or 15
+       there but inserts none, since the list is already full. The records
+       are the same in both revisions, so no check shows that the run has
+       lost its aim.
+     - low
+     - The drained window gets metrics that rise with position around the
+       reset point, so that offers are inserted there in both revisions, and
+       the simulator shows an insertion within a few cycles of each reset.
+     - run ``reset_insert`` in both revisions
+   * - E7
+     - The ECO RTL fails ``windows``, ``ingress_errors``, ``random_1`` and
+       ``random_2`` on the base records, but the plan's table of RTL and
+       records names only ``windows`` among the existing runs.
+     - low
+     - The table names all six runs that fail on the other revision's
+       records. ``make eco-cross`` keeps its three runs.
+     - ``make eco-cross``
