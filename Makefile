@@ -57,6 +57,7 @@ bench:
 
 LEVELS := rimd_corr
 rimd_corr_MACROS := fakeram7_256x32 fakeram_256x128
+rimd_corr_DONT_USE := $(FLOW_DONT_USE_DELAY)
 -include flow/rimd_top/rimd_top.mk
 
 # lint of every level's RTL
@@ -78,6 +79,7 @@ $(1)_FILES = $$(call json_files,designs/$(1).json)
 $(1)_SDC := constraints/$(1).func.sdc
 $(1)_SHIFT_SDC := constraints/$(1).shift.sdc
 $(1)_VT ?= LVT RVT SLVT
+$(1)_DONT_USE ?= $(FLOW_DONT_USE)
 $(1)_CLOCKS ?= clk
 $(1)_MACROS ?=
 $(1)_EQUIV_FILES ?= $$($(1)_FILES)
@@ -88,16 +90,16 @@ $(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc
 $(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl)) flow/common/scan_swap.tcl
 $(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl scan_stitch.tcl clock_plan.tcl)) \
 	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
-$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl))
+$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl)) flow/common/sram_clock.tcl flow/common/scan_order.tcl
 $(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_route.tcl))
 $(1)_WORK := $(ROOT)/$(BUILD)/$(1)/orfs
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_VARS)
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$$($(1)_DONT_USE)' $(ORFS_TOOL_VARS)
 $(1)_ORFS_ROUTER = $$($(1)_ORFS) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1) hold-report-$(1)
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) views-$(2) equiv-$(2) early-$(2) signoff-$(2)
 
 synth-$(2): synth-$(1)
@@ -188,6 +190,14 @@ $$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
 	touch $$@
 
 route-$(1): $$($(1)_DIR)/route.done
+
+# hold cells of the routed level, counted by the paths they serve
+hold-report-$(1): $$($(1)_DIR)/hold_classes.rpt
+
+$$($(1)_DIR)/hold_classes.rpt: $$($(1)_DIR)/route.done flow/common/hold_report.tcl
+	HOLD_DB=$$($(1)_RESULTS)/6_final.odb HOLD_REPORT=$$@ $(PNR_EXE) -exit flow/common/hold_report.tcl > $$($(1)_DIR)/hold_report.log 2>&1 \
+	  || { tail -5 $$($(1)_DIR)/hold_report.log; exit 1; }
+	@cat $$@
 
 # views for the next level up from the routed layout, one corner a session
 # CORNERS is cleared, so that each session loads the one corner that

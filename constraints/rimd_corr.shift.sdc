@@ -51,6 +51,10 @@ source /opt/signoff/sdc.tcl
 # and leaves about 465 ps inside the partition for the pin register's path.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 250 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 0 [concat $reset_inputs $scan_inputs]
+# Every other input leaves a channel register of the top, whose clock-to-output
+# at FF under the early derate is over 20 ps, so no earlier change reaches the
+# pin. The top times that hop against this partition's timing view.
+set_input_delay {*}$outside -min 20 [concat $broadcast_inputs $load_inputs $config_inputs $drain_inputs]
 set_output_delay {*}$outside -max 250 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs

@@ -7,9 +7,18 @@ def = "build/rimd_corr/final.def"
 gds = "build/rimd_corr/orfs/results/asap7/rimd_corr/base/6_final.gds"
 
 # port budgets of the partition, derived in the partition's SDC from the
-# channel registers of the top
+# channel registers of the top, whose clock-to-output at FF bounds the
+# earliest change at a functional input
 [[timing.port]]
 name = ["*"]
+input_ns = [0.02, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan and reset inputs come straight from the top's ports
+[[timing.port]]
+name = ["scan_*", "test_mode", "rst_n"]
 input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"

@@ -19,3 +19,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7* ASYNC_DFF* DHL* D
 
 # the same for the layout, where the platform's list would otherwise win
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# the same with the delay cells (HB1xp67 to HB4xp67) free, where setup allows
+# them in every repair
+FLOW_DONT_USE_DELAY := *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HA*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*

@@ -66,6 +66,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # early by the insertion delay at each corner.
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -apply_ndr half
 export HOLD_SLACK_MARGIN = 10
+# SRAM clocks lead the registers that write them at FF (flow/common/sram_clock.tcl)
+export SRAM_CLOCK_LEAD = 45
 export MIN_CLK_ROUTING_LAYER = M4
 
 # routing

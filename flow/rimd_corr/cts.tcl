@@ -38,12 +38,26 @@ if {[llength $leaves] == 0} {
   error "sram clocks: the register tree has no leaves"
 }
 
+# constraints behind the tree
+# The port delays count from the registers' mean clock arrival, which the
+# SDC takes from the built tree. scan_en and test_mode are left free, unlike
+# in either sign-off mode, so that repair also sees the shift paths into the
+# scan inputs. Both are static in each mode, so paths from them are false
+# here: the clock gates' test enables sit about 200 ps up the tree from the
+# registers, and timing them from the mean arrival only costs repair effort.
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports {scan_en test_mode}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # SRAM clock pins
-# Each SRAM joins the leaf whose driver stands nearest to its clock pin, so
-# that it is clocked with the registers around it. It hangs on that leaf
-# through a buffer of its own: its clock pin takes 25 fF, which on the leaf
-# itself slowed the edges at the leaf's registers to 69 ps at TT, over the
-# 60 ps limit.
+# Each SRAM joins the register leaf whose driver stands nearest to its clock
+# pin, through a buffer of its own up that leaf's ancestry. Its clock pin
+# takes 25 fF, which on a leaf itself slowed the edges at the leaf's
+# registers to 69 ps at TT, over the 60 ps limit.
+source $::env(PROJECT_DIR)/flow/common/sram_clock.tcl
 set db [ord::get_db]
 set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
 set index 0
@@ -60,34 +74,23 @@ foreach name $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
+  sram_clock_tap $block $pin $best clk $clock_buffer "sram_clock_$index" $::env(SRAM_CLOCK_LEAD)
   incr index
-  puts [format "sram clocks: %s on %s, driver %.1f um away" $name [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
+estimate_parasitics -placement
 
-# constraints behind the tree
-# The port delays count from the registers' mean clock arrival, which the
-# SDC takes from the built tree. scan_en and test_mode are left free, unlike
-# in either sign-off mode, so that repair also sees the shift paths into the
-# scan inputs. Both are static in each mode, so paths from them are false
-# here: the clock gates' test enables sit about 200 ps up the tree from the
-# registers, and timing them from the mean arrival only costs repair effort.
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC)
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
-set_propagated_clock [all_clocks]
+# scan chains in clock-leaf order
+set ::scan_order_chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  lappend ::scan_order_chains $chain
+}
+source $::env(PROJECT_DIR)/flow/common/scan_order.tcl
 estimate_parasitics -placement
 
 # setup and hold repair, both corners
+# Hold is repaired with the delay cells (HB1xp67 to HB4xp67), which the
+# platform bars and which take a third of the buffers for the same delay.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose
