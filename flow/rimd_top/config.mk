@@ -58,6 +58,10 @@ export PDN_TCL = $(RIMD_TOP_FLOW)/pdn.tcl
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# The top's taps are the partition's RVT cell. Sign-off's well item counts
+# only the tap master that the top places, so with the LVT tap the
+# partitions' taps went uncounted.
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 
 # routing
 export MIN_ROUTING_LAYER = M2
@@ -105,4 +109,6 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 
 # Sign-off's extraction read input-port hold paths at FF up to 4.4 ps worse
 # than the routed flow, so hold is repaired to 15 ps.
 export HOLD_SLACK_MARGIN = 15
+# SRAM clocks lead the registers that write them at FF (flow/common/sram_clock.tcl)
+export SRAM_CLOCK_LEAD = 45
 export MIN_CLK_ROUTING_LAYER = M5

@@ -65,13 +65,74 @@ set_input_delay {*}[at_mean_arrival clk] -min -25 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# sample data branches
+# The tree builder balances the two gated branches of the sample data (the
+# ingress data registers and the symbol buffer's write data) with three
+# levels below their clock gates, 75 ps at FF. Each sample input then needed
+# about 100 ps of hold delay at FF, since its registers clocked at the mean
+# arrival, against which the input delay counts, with the OCV of the whole
+# latency on top. Both branches lose their inner levels: the leaf buffers
+# hang straight on a stronger clock gate, and the data registers clock about
+# 40 ps ahead of the mean, both together, so that the hop between them does
+# not change.
+proc flatten_gated_branch {block gate_name master_name} {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    error "gated branches: no clock gate $gate_name"
+  }
+  set root [[$gate findITerm GCLK] getNet]
+  set pending [list $root]
+  set inner {}
+  set leaf_buffers {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set registers 0
+      foreach load [$output getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaf_buffers $inst
+      } else {
+        lappend inner $inst
+        lappend pending $output
+      }
+    }
+  }
+  foreach inst $leaf_buffers {
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $root
+  }
+  foreach inst [lreverse $inner] {
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master_name]
+  puts "gated branches: $gate_name drives [llength $leaf_buffers] leaf buffers, [llength $inner] inner buffers gone"
+}
+flatten_gated_branch $block u_ingress.u_data_gate.u_icg ICGx5_ASAP7_75t_R
+flatten_gated_branch $block u_symbol_buffer.u_wdata_gate.u_icg ICGx5_ASAP7_75t_R
+estimate_parasitics -placement
+
 # SRAM clock pins
-# Each pin gets a leaf buffer of its own, beside the nearest register leaf of
-# its clock and fed by the same net, so that it sees the registers' arrival
-# without loading their leaf. Two symbol-buffer pins on one leaf, or one on a
-# leaf of 25 registers, broke the clock slew limit.
+# Each pin gets a buffer of its own on the register tree of its clock, up
+# from the nearest register leaf, so that it leads the registers that write
+# it. Two symbol-buffer pins on one leaf, or one on a leaf of 25 registers,
+# broke the clock slew limit.
+source $::env(RIMD_ROOT)/flow/common/sram_clock.tcl
 set leaves [dict create clk [register_leaves $block clk] hclk [register_leaves $block hclk]]
-set dbu [$block getDbUnitsPerMicron]
 set index 0
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 foreach entry $::sram_clock_pins {
@@ -84,17 +145,7 @@ foreach entry $::sram_clock_pins {
     lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
   lassign [lindex [lsort -integer -index 0 $near] 0] distance net
-  set feed [[[[$net getFirstOutput] getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  set clock_net [odb::dbNet_create $block "sram_clock_$index"]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $clock_net
-  $pin connect $clock_net
-  $buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
-  $buffer setPlacementStatus PLACED
-  puts [format "sram clocks: %s/%s beside %s, driver %.1f um away" $name $pin_name [$net getName] \
-    [expr {$distance / double($dbu)}]]
+  sram_clock_tap $block $pin $net $clock $buffer_master "sram_clock_$index" $::env(SRAM_CLOCK_LEAD)
   incr index
 }
 global_connect
@@ -105,6 +156,14 @@ source $::env(RIMD_ROOT)/flow/rimd_top/clock_plan.tcl
 adjust_partition_clocks
 estimate_parasitics -placement
 report_clock_plan
+
+# scan chains in clock-leaf order
+set ::scan_order_chains {}
+for {set chain $::env(SCAN_FIRST_CHAIN)} {$chain <= $::env(SCAN_FIRST_CHAIN) + $::env(SCAN_CLK_CHAINS)} {incr chain} {
+  lappend ::scan_order_chains $chain
+}
+source $::env(RIMD_ROOT)/flow/common/scan_order.tcl
+estimate_parasitics -placement
 
 # scan inputs
 # The functional SDC drops hold from the scan ports, so repair never sees the
@@ -125,27 +184,13 @@ proc rise_arrivals {pin corner} {
   return [list $early $late]
 }
 
-# first flop of a chain, through the buffers behind its port
+# first flop of a chain, through the buffers and inverters behind its port
 proc chain_head {block chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-        return [get_pins "[$inst getName]/SI"]
-      }
-      if {[string match BUF* $master]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
+  set scan_input [lindex [scan_order_follow [[$block findBTerm "scan_in\[$chain\]"] getNet]] 0]
+  if {$scan_input eq ""} {
+    error "scan inputs: chain $chain has no first flop behind its port"
   }
-  error "scan inputs: chain $chain has no first flop behind its port"
+  return [get_pins "[[$scan_input getInst] getName]/SI"]
 }
 
 set first_chain $::env(SCAN_FIRST_CHAIN)
@@ -178,6 +223,20 @@ for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
 # The setup repair mends hold where it breaks it, so the hold buffers are
 # counted by name over both.
 repair_timing_helper -setup
+
+# hold
+# The delay cells (HB1xp67 to HB4xp67) take a third of the buffers for the
+# same hold delay, but their delay at SS is 2.5 to 3 times that at FF, and
+# the stream inputs, whose registers clock up to 115 ps before the mean
+# arrival at SS, have no setup slack for that. The top's own paths are
+# repaired with them first, and the stream inputs after, with buffers.
+set stream_input_ports [get_ports {smp_valid smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tvalid seq_tdata[*] seq_tdest[*] seq_tlast}]
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+set_false_path -hold -from $stream_input_ports
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+unset_path_exceptions -hold -from $stream_input_ports
 repair_timing_helper -hold
 set hold_buffers 0
 foreach inst [$block getInsts] {
