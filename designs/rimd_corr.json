@@ -70,7 +70,9 @@
       "+test=reset_insert",
       "+test=run_control",
       "+test=thresh_zero",
-      "+test=windows"
+      "+test=windows",
+      "+test=thresh_round",
+      "+test=window_floor"
     ]
   },
   "spec": "doc/interface.rst",
