@@ -2,6 +2,7 @@ module rimd_corr_unit_tb;
 
   parameter int LANES = 8;
   parameter int PART = 2;
+  parameter bit STORE_BEYOND_WINDOW = 1'b1;
   localparam int ITEMS = 3 * LANES;
   localparam longint METRIC_MAX = 64'hffffff;
 
@@ -72,6 +73,7 @@ module rimd_corr_unit_tb;
   logic [31:0] bank [LANES][216];
   longint metric [3][64][LANES];
   longint floor_sum [LANES][3];
+  int window_length = 64;
   int errors = 0;
   int checked = 0;
 
@@ -239,6 +241,8 @@ module rimd_corr_unit_tb;
       bc_last = (beat == 71);
       cfg_scale = 5'(scale);
     end
+    if (!STORE_BEYOND_WINDOW && position >= window_length)
+      return;
     for (int lane = 0; lane < LANES; lane++) begin
       longint energy;
       longint updated;
@@ -260,7 +264,7 @@ module rimd_corr_unit_tb;
     bc_last = 1'b0;
   endtask
 
-  task automatic expect_drain(input int window_length);
+  task automatic expect_drain();
     for (int lane = 0; lane < LANES; lane++)
       for (int slot = 0; slot < 3; slot++)
         expected.push_back('{1'b0, 7'(PART * ITEMS + 3 * lane + slot), 6'd0, 30'(floor_sum[lane][slot])});
@@ -278,9 +282,14 @@ module rimd_corr_unit_tb;
         floor_sum[lane][slot] = 0;
   endtask
 
-  task automatic close_window(input int window_length);
-    expect_drain(window_length);
-    cfg_win_len = 7'(window_length);
+  // the window's length is presented from its first pass until the close
+  task automatic open_window(input int length);
+    window_length = length;
+    cfg_win_len = 7'(length);
+  endtask
+
+  task automatic close_window();
+    expect_drain();
     cfg_close = 1'b1;
     @(negedge clk);
     cfg_close = 1'b0;
@@ -322,6 +331,7 @@ module rimd_corr_unit_tb;
     wait_drain();
 
     // window 1: random data, back-to-back passes, W = 5, close right after the last beat
+    open_window(5);
     run_pass(0, 0, 19, 0);
     run_pass(1, 0, 19, 0);
     run_pass(2, 3, 20, 0);
@@ -330,12 +340,13 @@ module rimd_corr_unit_tb;
     run_pass(1, 40, 19, 0);
     run_pass(2, 63, 19, 0);
     end_passes();
-    close_window(5);
+    close_window();
     pace = 6;
     wait_drain();
 
     // window 2: saturation of the energy and of the metric, W = 64
     pace = 1;
+    open_window(64);
     run_pass(0, 2, 0, 1);
     run_pass(0, 2, 0, 1);
     run_pass(1, 2, 30, 0);
@@ -345,16 +356,36 @@ module rimd_corr_unit_tb;
     run_pass(1, 21, -1, 2);
     end_passes();
     repeat (5) @(negedge clk);
-    close_window(64);
+    close_window();
 
     // window 3 starts while window 2 drains, at a position already cleared
     pace = 4;
     while (!(dr_busy && dr_progress > 0))
       @(negedge clk);
+    open_window(3);
     run_pass(1, 0, 19, 0);
     end_passes();
     wait_drain();
-    close_window(3);
+    close_window();
+    wait_drain();
+
+    // window 4: W = 5 with its last pass at 4, the close in the next cycle
+    // and the next length presented one cycle after the close, before that
+    // pass's update is written
+    open_window(5);
+    run_pass(0, 0, 19, 0);
+    run_pass(1, 40, 19, 0);
+    run_pass(2, 4, 19, 0);
+    end_passes();
+    close_window();
+    open_window(3);
+    wait_drain();
+
+    // window 5: W = 3 with a pass beyond it
+    run_pass(1, 1, 19, 0);
+    run_pass(0, 4, 19, 0);
+    end_passes();
+    close_window();
     wait_drain();
 
     repeat (20) @(negedge clk);

@@ -4,11 +4,15 @@ module rimd_decision_unit_tb;
 
   import rimd_pkg::*;
 
+  // reference rule: offered if M >= floor(P / 16), or if M > ceil(P / 16)
+  parameter bit ROUND_UP = 1'b0;
+
   localparam int GROUP = SLOTS * LANES;
   localparam int CREDITS = 8;
   localparam int ITEM_DELAY = 3;
   localparam int CREDIT_DELAY = 3;
   localparam longint METRIC_MAX = 64'hFF_FFFF;
+  localparam int EDGE_THRESHOLDS [5] = '{0, 1, 15, 17, 255};
 
   typedef struct packed {
     logic        kind;
@@ -136,7 +140,8 @@ module rimd_decision_unit_tb;
 
   function automatic int reference(int w, int t, int free);
     longint unsigned floor_value [CANDIDATES];
-    longint unsigned limit;
+    longint unsigned product;
+    bit offered;
     longint unsigned list_metric [8];
     int list_cand [8];
     int list_pos [8];
@@ -146,8 +151,9 @@ module rimd_decision_unit_tb;
     count = 0;
     for (int p = 0; p < w; p++) begin
       for (int c = 0; c < CANDIDATES; c++) begin
-        limit = (floor_value[c] * longint'(t)) >> 4;
-        if (metric[c][p] >= limit) begin
+        product = floor_value[c] * longint'(t);
+        offered = ROUND_UP ? metric[c][p] > (product + 15) >> 4 : metric[c][p] >= product >> 4;
+        if (offered) begin
           slot = 0;
           while (slot < count && list_metric[slot] >= metric[c][p]) slot++;
           if (slot < 8) begin
@@ -262,6 +268,50 @@ module rimd_decision_unit_tb;
     end
   endfunction
 
+  // Windows of one position, so that each floor is its floor sum. Floors
+  // near 2^24, near 2^28, above the clamp, and just below the one whose
+  // threshold passes the largest metric, each with metrics at floor(P / 16),
+  // ceil(P / 16) and one above, 0 and 2^24 - 1. Six candidates a window carry
+  // them, so that the peak list shows every offer. The other candidates are
+  // never offered with T of 1 or more.
+  task automatic run_edges(input int t);
+    longint unsigned floors [$];
+    longint unsigned edge_floor [$];
+    longint unsigned edge_metric [$];
+    floors = '{64'hFF_FFFF, 64'h100_0000, 64'hFFF_FFFF, 64'h1000_0000, 64'h1000_0005, 64'h3FFF_FFFF};
+    if (t > 0) begin
+      floors.push_back(METRIC_MAX * 16 / longint'(t));
+      floors.push_back(METRIC_MAX * 16 / longint'(t) - 1);
+    end
+    foreach (floors[i]) begin
+      longint unsigned product;
+      longint unsigned metrics [5];
+      product = floors[i] * longint'(t);
+      metrics = '{product >> 4, (product + 15) >> 4, ((product + 15) >> 4) + 1, 0, METRIC_MAX};
+      foreach (metrics[k]) begin
+        bit seen;
+        seen = metrics[k] > METRIC_MAX;
+        for (int j = 0; j < k; j++)
+          if (metrics[j] == metrics[k]) seen = 1'b1;
+        if (!seen) begin
+          edge_floor.push_back(floors[i]);
+          edge_metric.push_back(metrics[k]);
+        end
+      end
+    end
+    for (int first = 0; first < edge_floor.size(); first += 6) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        floor_sum[c] = 64'h10_0000;
+        metric[c][0] = 0;
+      end
+      for (int k = 0; k < 6 && first + k < edge_floor.size(); k++) begin
+        floor_sum[k] = edge_floor[first + k];
+        metric[k][0] = edge_metric[first + k];
+      end
+      run_window(1, t, 64, $sformatf("edges T %0d", t));
+    end
+  endtask
+
   initial begin
     int n;
     rst_n = 1'b0;
@@ -293,6 +343,9 @@ module rimd_decision_unit_tb;
     fill(4, 1000, 3000, 0);
     for (int c = 0; c < CANDIDATES; c++) for (int p = 0; p < 64; p++) metric[c][p] = 0;
     run_window(4, 8'h10, 64, "no peaks");
+
+    // threshold edges
+    foreach (EDGE_THRESHOLDS[i]) run_edges(EDGE_THRESHOLDS[i]);
 
     // write-out against the free entries
     fill(6, 1000, 3000, 0);
