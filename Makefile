@@ -523,3 +523,140 @@ check-scan-selftest: $(BUILD)/rimd_corr/route.done $(SCAN_CELLS)
 	  scan_corr_tb,$(SCAN_BAD)/lengths.hex),scan_missing_netlist)
 	@$(call expect_exit,2,$(PYTHON) scripts/scan_lengths.py $(SCAN_BAD)/absent.hex \
 	  $(subst $(call scan_stitch_log,rimd_corr),$(SCAN_BAD)/absent_stitch.log,$(scan_corr_lengths)),scan_missing_report)
+
+# hand-off views for chip integration
+# A revision names the routed results of each level and its constraints
+# folder, and its views go to build/handoff/REVISION/LEVEL. The sessions are
+# the level's views sessions, pointed at those results and folders by later
+# settings on the stock flow's command line, which win over earlier ones.
+# HANDOFF_JOBS sessions run at a time, on one thread each. Another revision
+# sets the same three names and is built by make handoff HANDOFF_REVISION=NAME.
+.PHONY: handoff handoff-files check-handoff-selftest
+HANDOFF_REVISION ?= base
+HANDOFF_SOURCE_base_rimd_corr := $(rimd_corr_RESULTS)
+HANDOFF_SOURCE_base_rimd_top := $(rimd_top_RESULTS)
+HANDOFF_CONSTRAINTS_base := constraints
+
+HANDOFF_LEVELS := rimd_corr rimd_top
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_JOBS ?= $(THREADS)
+HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_REVISION)
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+KIT_CORNER_ss := SS
+KIT_CORNER_tt := TT
+KIT_CORNER_ff := FF
+
+handoff_libs = $(call vt_libs,$(KIT_CORNER_$(2)),$($(1)_VT)) $(foreach macro,$($(1)_MACROS),$(call macro_lib,$(macro))) \
+	$(call $(1)_HANDOFF_NEEDS,$(2))
+
+define HANDOFF_RULES
+$(1)_HANDOFF := $(HANDOFF_DIR)/$(1)
+$(1)_HANDOFF_WORK := $(HANDOFF_WORK)/$(1)
+$(1)_HANDOFF_SOURCE := $$(HANDOFF_SOURCE_$(HANDOFF_REVISION)_$(1))
+$(1)_HANDOFF_SDC := $$(HANDOFF_CONSTRAINTS_$(HANDOFF_REVISION))/$(1)
+$(1)_HANDOFF_ORFS = $$($(1)_VIEW_ORFS) NUM_CORES=1 WORK_HOME=$(ROOT)/$$($(1)_HANDOFF_WORK) \
+	RESULTS_DIR=$$($(1)_HANDOFF_SOURCE) VIEW_DIR=$(ROOT)/$$($(1)_HANDOFF) \
+	VIEW_SDC=$(ROOT)/$$($(1)_HANDOFF_WORK)/$(1).views.sdc HANDOFF_REVISION=$(HANDOFF_REVISION)
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .v .lef \
+	$$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef \
+	$$(foreach mode,$(HANDOFF_MODES),_$$(mode)_$$(corner).sdc)))
+$(1)_HANDOFF_CHECKS := $$($(1)_HANDOFF_WORK)/views.pass $$($(1)_HANDOFF_WORK)/gds.pass \
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(foreach mode,$(HANDOFF_MODES),$$($(1)_HANDOFF_WORK)/sdc_$$(mode)_$$(corner).pass))
+
+$$($(1)_HANDOFF)/$(1).gds: $$($(1)_HANDOFF_SOURCE)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF_SOURCE)/6_final.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF_SOURCE)/6_final.odb $$(call $(1)_HANDOFF_NEEDS,ss)
+	@mkdir -p $$(@D)
+	$$($(1)_HANDOFF_ORFS) $$(call $(1)_HANDOFF_VARS,ss) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_lef CORNER=WC VIEW_KIND=lef > /dev/null
+	@test -s $$@
+
+$$($(1)_HANDOFF_WORK)/$(1).views.sdc: $$($(1)_HANDOFF_SDC).func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$$($(1)_HANDOFF_WORK)/views.pass: $$(filter %.lef %.lib,$$($(1)_HANDOFF_FILES)) flow/common/handoff_views.tcl
+	@HANDOFF_TOP=$(1) HANDOFF_LEF=$$($(1)_HANDOFF)/$(1).lef HANDOFF_TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  HANDOFF_LIBERTY='$$(filter %.lib,$$^)' $(PNR_EXE) -no_init -no_splash -exit flow/common/handoff_views.tcl \
+	  > $$(@D)/views.log 2>&1 || { cat $$(@D)/views.log; exit 1; }
+	@grep '^handoff views' $$(@D)/views.log
+	@touch $$@
+
+$$($(1)_HANDOFF_WORK)/gds.pass: $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).lef scripts/check_handoff_gds.py
+	@$(PYTHON_EXE) scripts/check_handoff_gds.py $$(filter-out %.py,$$^) --cell $(1)
+	@touch $$@
+endef
+
+# The corner's SPEF is the routed extraction itself: the kit has one set of
+# RC rules, so every corner gets the same file.
+define HANDOFF_CORNER_RULES
+$$($(1)_HANDOFF)/$(1)_$(2).spef: $$($(1)_HANDOFF_SOURCE)/6_final.spef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1)_$(2).lib: $$($(1)_HANDOFF_SOURCE)/6_final.odb $$($(1)_HANDOFF_WORK)/$(1).views.sdc \
+	$$(call $(1)_HANDOFF_NEEDS,$(2))
+	@mkdir -p $$(@D)
+	$$($(1)_HANDOFF_ORFS) $$(call $(1)_HANDOFF_VARS,$(2)) run RUN_SCRIPT=$(ROOT)/flow/common/write_views.tcl \
+	  RUN_LOG_NAME_STEM=views_$(2) CORNER=$(VIEW_CORNER_$(2)) VIEW_KIND=$(2) > /dev/null
+	@test -s $$@
+
+$$($(1)_HANDOFF)/$(1)_%_$(2).sdc: $$($(1)_HANDOFF_SDC).%.sdc $$($(1)_HANDOFF_SOURCE)/6_final.odb $$($(1)_HANDOFF)/$(1)_$(2).spef \
+	flow/common/handoff_sdc.tcl $$(call $(1)_HANDOFF_NEEDS,$(2))
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc,$(1),$(2),$$<,$$@,sdc_$$*_$(2)) > /dev/null
+	@test -s $$@
+	@grep -h '^handoff sdc' $$($(1)_HANDOFF_WORK)/logs/asap7/$(1)/base/sdc_$$*_$(2).log
+
+$$($(1)_HANDOFF_WORK)/sdc_%_$(2).pass: $$($(1)_HANDOFF)/$(1)_%_$(2).sdc $$($(1)_HANDOFF)/$(1).v \
+	$$($(1)_HANDOFF)/$(1)_$(2).spef flow/common/handoff_check.tcl $$(call $(1)_HANDOFF_NEEDS,$(2))
+	@$$(call handoff_check,$(1),$(2),$$<,$$(@D)/sdc_$$*_$(2).log)
+	@touch $$@
+endef
+
+# $(call handoff_sdc,level,corner,source SDC,hand-off SDC,log name)
+handoff_sdc = $($(1)_HANDOFF_ORFS) $(call $(1)_HANDOFF_VARS,$(2)) run RUN_SCRIPT=$(ROOT)/flow/common/handoff_sdc.tcl \
+	RUN_LOG_NAME_STEM=$(5) CORNER=$(VIEW_CORNER_$(2)) HANDOFF_CORNER=$(2) HANDOFF_SDC_SOURCE=$(3) \
+	HANDOFF_SDC=$(ROOT)/$(4) HANDOFF_SPEF=$(ROOT)/$($(1)_HANDOFF)/$(1)_$(2).spef \
+	HANDOFF_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl
+
+# $(call handoff_check,level,corner,sdc,log)
+handoff_check = ( env HANDOFF_LIBS='$(call handoff_libs,$(1),$(2))' HANDOFF_NETLIST=$($(1)_HANDOFF)/$(1).v \
+	HANDOFF_TOP=$(1) HANDOFF_SPEF=$($(1)_HANDOFF)/$(1)_$(2).spef HANDOFF_SDC=$(3) \
+	sta -no_init -no_splash -exit flow/common/handoff_check.tcl > $(4) 2>&1 \
+	|| { status=$$?; grep -v '^Warning 1212' $(4) | tail -20; exit $$status; }; grep '^handoff check' $(4) )
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call HANDOFF_CORNER_RULES,$(level),$(corner)))))
+
+handoff:
+	@test -n "$(HANDOFF_CONSTRAINTS_$(HANDOFF_REVISION))" || { echo "no hand-off revision $(HANDOFF_REVISION)"; exit 1; }
+	@$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-files
+	@$(MAKE) --no-print-directory check-handoff-selftest
+	@echo "hand-off $(HANDOFF_REVISION): $(HANDOFF_DIR)"
+
+handoff-files: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES) $($(level)_HANDOFF_CHECKS))
+
+# an SDC with names that match nothing, one that sources the sign-off
+# helper, and one that is missing, each against the partition at SS, and a
+# budget that the generator cannot turn into a number
+HANDOFF_BAD := tests/cases/handoff
+check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/rimd_corr_ss.spef
+	@mkdir -p $(BUILD)/checks
+	@$(call expect_exit,2,$(call handoff_sdc,rimd_corr,ss,$(HANDOFF_BAD)/variable_budget.sdc,\
+	  $(BUILD)/checks/handoff_variable_budget.sdc,selftest_variable_budget),handoff_sdc_variable_budget)
+	@test ! -e $(BUILD)/checks/handoff_variable_budget.sdc
+	@$(call expect_exit,1,$(call handoff_check,rimd_corr,ss,$(HANDOFF_BAD)/unmatched.sdc,\
+	  $(BUILD)/checks/handoff_unmatched.sta.log),handoff_unmatched_names)
+	@$(call expect_exit,1,$(call handoff_check,rimd_corr,ss,$(HANDOFF_BAD)/helper.sdc,\
+	  $(BUILD)/checks/handoff_helper.sta.log),handoff_helper_sourced)
+	@$(call expect_exit,2,$(call handoff_check,rimd_corr,ss,$(HANDOFF_BAD)/missing.sdc,\
+	  $(BUILD)/checks/handoff_missing.sta.log),handoff_missing_sdc)

@@ -65,3 +65,7 @@ rimd_top_CORR_RTL := rtl/rimd_corr.sv rtl/rimd_corr_store.sv rtl/rimd_csa_tree.s
 	rtl/rimd_sram_256x128.sv rtl/rimd_sram_256x32.sv
 rimd_top_EQUIV_FILES = $(filter-out $(rimd_top_CORR_RTL),$(rimd_top_FILES))
 rimd_top_EQUIV_LIBS = $(rimd_top_SS_LIBS) $(abspath $(rimd_top_CORR_LIB))
+
+# hand-off sessions read the partition's hand-off view of their own corner
+rimd_top_HANDOFF_NEEDS = $(HANDOFF_DIR)/rimd_corr/rimd_corr_$(1).lib
+rimd_top_HANDOFF_VARS = RIMD_CORR_LIB=$(ROOT)/$(call rimd_top_HANDOFF_NEEDS,$(1))

@@ -1,0 +1,4 @@
+create_clock -name clk -period 740.7 [get_ports clk]
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 250 [get_ports bc_valid]
