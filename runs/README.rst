@@ -61,6 +61,8 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``top-signoff``, final layout          GRT        +3.3   0      13.4  441       \-   18,945      \-
 ``top-signoff``, final layout          routing    +26.9  0      12.5  \-        0    18,945      49,206
 ``top-signoff``, final layout          sign-off   +40.9  0      1.3   441       0    18,945      49,206
+``handoff``, partition, numeric SDC    hand-off   +5.3   0      9.2   \-        \-   \-          \-
+``handoff``, top, numeric SDC          hand-off   +41.1  0      10.7  \-        \-   \-          \-
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
