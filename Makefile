@@ -261,7 +261,7 @@ early-$(1): $$($(1)_DIR)/placed.def
 	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1).early --early $$($(1)_DIR)/placed.def
 
 signoff-$(1): $$($(1)_DIR)/route.done
-	signoff run signoff/$(1).toml -j $(THREADS)
+	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 endef
 
 VIEW_CORNER_ss := WC
