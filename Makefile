@@ -660,3 +660,6 @@ check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/ri
 	  $(BUILD)/checks/handoff_helper.sta.log),handoff_helper_sourced)
 	@$(call expect_exit,2,$(call handoff_check,rimd_corr,ss,$(HANDOFF_BAD)/missing.sdc,\
 	  $(BUILD)/checks/handoff_missing.sta.log),handoff_missing_sdc)
+
+# ECO revision tests on the patched copy
+include eco/bench.mk
