@@ -107,8 +107,8 @@ export POST_CTS_TCL = $(RIMD_TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 -apply_ndr half
 # Sign-off's extraction read input-port hold paths at FF up to 4.4 ps worse
-# than the routed flow, so hold is repaired to 15 ps.
-export HOLD_SLACK_MARGIN = 15
+# than the routed flow, so hold is repaired to 10 ps.
+export HOLD_SLACK_MARGIN = 10
 # SRAM clocks lead the registers that write them at FF (flow/common/sram_clock.tcl)
 export SRAM_CLOCK_LEAD = 45
 export MIN_CLK_ROUTING_LAYER = M5

@@ -54,76 +54,17 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
 # stream input hold
-# Sign-off read the hold of a few sample-data inputs at FF 15 to 20 ps worse
+# Sign-off read the hold of a few sample-data inputs at FF up to 20 ps worse
 # than global routing had, and flat timing, whose mean clock arrival counts
-# the partitions' registers, read other stream inputs up to 10 ps short. The
-# flow's repair of every stream input but smp_valid, whose path to the
-# ingress clock gate binds setup, aims 25 ps further. This earlier minimum
+# the partitions' registers, up to 10 ps short. The flow's repair of every
+# stream input but smp_valid, whose path to the ingress clock gate binds
+# setup, aims 15 ps further. No more: each picosecond of hold delay at FF
+# costs two of setup at SS on these paths, which the input budget and the
+# OCV of the whole clock latency already squeeze. This earlier minimum
 # arrival stays in the flow's constraints only.
-set_input_delay {*}[at_mean_arrival clk] -min -25 \
+set_input_delay {*}[at_mean_arrival clk] -min -15 \
   [get_ports {smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tvalid seq_tdata[*] seq_tdest[*] seq_tlast}]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# sample data branches
-# The tree builder balances the two gated branches of the sample data (the
-# ingress data registers and the symbol buffer's write data) with three
-# levels below their clock gates, 75 ps at FF. Each sample input then needed
-# about 100 ps of hold delay at FF, since its registers clocked at the mean
-# arrival, against which the input delay counts, with the OCV of the whole
-# latency on top. Both branches lose their inner levels: the leaf buffers
-# hang straight on a stronger clock gate, and the data registers clock about
-# 40 ps ahead of the mean, both together, so that the hop between them does
-# not change.
-proc flatten_gated_branch {block gate_name master_name} {
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL"} {
-    error "gated branches: no clock gate $gate_name"
-  }
-  set root [[$gate findITerm GCLK] getNet]
-  set pending [list $root]
-  set inner {}
-  set leaf_buffers {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      set registers 0
-      foreach load [$output getITerms] {
-        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-          incr registers
-        }
-      }
-      if {$registers > 0} {
-        lappend leaf_buffers $inst
-      } else {
-        lappend inner $inst
-        lappend pending $output
-      }
-    }
-  }
-  foreach inst $leaf_buffers {
-    set input [$inst findITerm A]
-    $input disconnect
-    $input connect $root
-  }
-  foreach inst [lreverse $inner] {
-    set output [[$inst findITerm Y] getNet]
-    if {[llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-    }
-  }
-  $gate swapMaster [[ord::get_db] findMaster $master_name]
-  puts "gated branches: $gate_name drives [llength $leaf_buffers] leaf buffers, [llength $inner] inner buffers gone"
-}
-flatten_gated_branch $block u_ingress.u_data_gate.u_icg ICGx5_ASAP7_75t_R
-flatten_gated_branch $block u_symbol_buffer.u_wdata_gate.u_icg ICGx5_ASAP7_75t_R
 estimate_parasitics -placement
 
 # SRAM clock pins
