@@ -241,8 +241,8 @@ them and the ECO revision has both. Each change may add or move at most 300
 instances in its level's layout, new flip-flops join existing clock leaves
 and scan chains, and the macros, pins and outline stay as they are. Both
 changes therefore alter only the logic in front of existing registers,
-except for seven flip-flops in the partition that synthesis removed from the
-base netlist.
+except for one flip-flop in the partition that holds the window compare of
+each pass. No register of the base netlists is removed.
 
 Window gate
 ~~~~~~~~~~~
@@ -257,14 +257,18 @@ position that received no antenna-symbol counts as 0. The divider is
 unchanged and divides by the ``W`` that the decision unit latched with the
 window.
 
-In ``rimd_corr_store`` one register input changes:
+The compare is made once a pass, when its last beat is in the pin registers,
+and its result is held with the pass record:
 
-================  ===================================  ===================================================================================
-register          base D input                         ECO D input
-================  ===================================  ===================================================================================
-``update_write``  ``update_write_want``                ``update_write_want & ({1'b0, update_position} < update_window_length)``
-================  ===================================  ===================================================================================
+=========================  =====================  ==============  ============================================
+register                   block                  load enable     ECO D input
+=========================  =====================  ==============  ============================================
+``pass_inside`` (new)      ``rimd_corr``          ``pass_end``    ``{1'b0, bc_pos_pin} < cfg_win_len_pin``
+``update_write``           ``rimd_corr_store``    every cycle     ``update_write_want & update_inside``
+=========================  =====================  ==============  ============================================
 
+``update_inside`` is the store's input from ``pass_inside``. It takes the
+place of ``update_window_length``, which nothing read in the base revision.
 ``update_write`` drives the write enable of both store SRAMs, the enable of
 the floor clock gate and the floor update condition, so the one gate removes
 the store write and the floor update together (design review, R3). The
@@ -274,28 +278,28 @@ SRAMs are enabled without a write and read a word that no register captures,
 because the arbitration never grants a read in the cycle that issues a
 write.
 
-``update_position`` and ``update_window_length`` come from the pass record in
-``rimd_corr`` (``pass_position`` and ``pass_window_length``). Both are loaded
-from the pin registers with the last beat of the pass and held until the next
+``pass_inside`` is loaded with ``pass_position`` and held until the next
 pass ends, which is after the pass's update, as the write address already
-requires. Because nothing read ``pass_window_length`` in the base revision,
-synthesis removed its seven flip-flops, and the signed-off partition has
-none. The ECO adds them beside ``pass_position``, on its clock leaf and in its
-scan chain, with the same load enable. With the 7-bit compare and the AND,
-the change is about 35 instances. The spare cluster at the store write
-control holds 24 gates and no flip-flop, so the flip-flops are new instances.
-A compare against ``cfg_win_len_pin`` in the write cycle would need no new
-flip-flop, but it would be correct only because the sequencer starts the next
-window's passes after the last update of the previous one, which the
-partition's interface does not require.
+requires. Holding the one-bit result in place of the pass's 7-bit
+``WIN_LEN`` gives the same write enable with one new flip-flop instead of
+seven, and it takes the compare off the path into ``update_write`` (design
+review, E4). The flip-flop joins the clock leaf and scan chain of
+``pass_position``, so the chain holding it grows by one. Comparing the two
+synthesized netlists gives 21 new instances: the flip-flop and 20 logic
+cells for the compare, its load enable and the AND. The spare cluster at the
+store write control holds 24 gates and no flip-flop, so the flip-flop is a
+new instance. A compare against ``cfg_win_len_pin`` in the write cycle would
+need no flip-flop, but it would be correct only because the sequencer starts
+the next window's passes after the last update of the previous one, which
+the partition's interface does not require (design review, E3).
 
-Every pass is gated by the ``WIN_LEN`` latched with its own last beat. The
-sequencer presents the open window's length from the window's first beat on
-and the closing window's length with the close, so each pass uses the length
-of its own window, also when its update completes after that window's close.
-The drain uses the length latched at the close. A position between two
-lengths, such as 20 in a window of 6 followed by one of 40, is dropped in the
-first window and stored in the second.
+Every pass is gated by the ``WIN_LEN`` that is present with its own last
+beat. The sequencer presents the open window's length from the window's
+first beat on and the closing window's length with the close, so each pass
+uses the length of its own window, also when its update completes after
+that window's close. The drain uses the length latched at the close. A
+position between two lengths, such as 20 in a window of 6 followed by one of
+40, is dropped in the first window and stored in the second.
 
 Threshold rounding
 ~~~~~~~~~~~~~~~~~~
@@ -316,14 +320,18 @@ registers and final carry chain. In ``rimd_decision``:
 =============================  ====================================================  ===============================================  =======================================
 compressor                     base                                                  ECO revision                                     registers whose D input changes
 =============================  ====================================================  ===============================================  =======================================
-last product row, stage b      ``compress(level3_sum, level3_carry, b_row_q[3])``    third input ``b_row_q[3] | 37'h10``              ``c_sum_q[4]``, ``c_carry_q[5]``
+last product row, stage b      ``compress(level3_sum, level3_carry, b_row_q[3])``    third input ``b_row_q[3] ^ 37'h10``              ``c_sum_q[4]``, ``c_carry_q[5]``
 difference, stage c            first input ``{9'd0, c_metric_q, 4'hF}``               first input ``{9'd0, c_metric_q, 4'h0}``          ``d_generate_q[0]``, ``d_propagate_q[0]``
 =============================  ====================================================  ===============================================  =======================================
 
-In bit 4 of the product compressor the sum becomes the XNOR of
-``level3_sum[4]`` and ``level3_carry[4]`` and the carry their OR. Bits 0 to 3
-of the difference lose a constant input. The change is about 25 instances.
-The top's layout holds no spare cluster at the decision unit, so they are new
+Bit 4 of the last row is inverted rather than set. Both add 16 to a row
+whose bit 4 is 0, but the base netlist keeps a flip-flop for that bit, and
+an OR would leave it unread, so synthesis would remove it, which a change on
+the routed layout does not do. In bit 4 of the product compressor the third
+input is therefore the inverted flip-flop output, which is always 1. Bits 0
+to 3 of the difference lose a constant input. Comparing the two synthesized
+netlists gives exactly the four registers above and 24 new logic cells. The
+top's layout holds no spare cluster at the decision unit, so they are new
 instances.
 
 Let ``F`` be the floor at stage a, ``0 <= F <= 2^28`` after the clamp,
@@ -334,8 +342,8 @@ Sums are taken modulo 2^37, the width of the rows.
    ``S + C = P``.
 #. ``b_row_q[3]`` is ``level2_carry[1]``, the majority of
    ``level1_carry[1]``, ``partial[6]`` and ``partial[7]`` (zero below bits 5,
-   6 and 7) shifted left by one, so it is zero below bit 7. The OR with
-   ``37'h10`` adds exactly 16, and ``S + C = P + 16``.
+   6 and 7) shifted left by one, so it is zero below bit 7. Inverting bit 4
+   adds exactly 16, and ``S + C = P + 16``.
 #. The difference stage forms ``X + ~S + ~C + 2`` with ``X = 16 * M``, which
    is ``V = 16 * M - P - 16``.
 #. The exact value ``v = 16 * M - P - 16`` lies between
@@ -359,17 +367,19 @@ part of this proof. Without it the 37-bit difference wraps once
 Interface differences
 ~~~~~~~~~~~~~~~~~~~~~
 
-No port, register, record field or reset value changes. The ECO revision's
-interface document differs from the base in these places:
+No port, register, record field or reset value changes. The interface
+document describes the base revision, and the patches change it in these
+places for the ECO revision:
 
 ====================================  ============================================================  ==================================================================================
 section                               base revision                                                  ECO revision
 ====================================  ============================================================  ==================================================================================
-Correlation                           positions at or beyond ``WIN_LEN`` are updated and counted     a pass at or beyond its window's ``WIN_LEN`` changes neither the word nor ``F``
-Report, floor                         ``F_c`` over every position updated in the window              ``F_c`` over positions below ``W``, so ``floor_c`` is the mean over the window
+Correlation                           positions at or beyond ``WIN_LEN`` are updated and counted     an antenna-symbol at or beyond its window's ``WIN_LEN`` changes neither the word nor ``F``
+Report, floor                         ``floor_c = F_c / W``                                          ``F_c`` holds positions below ``W`` only, so ``floor_c`` is the mean over the window
 Report, threshold                     ``thr_c = (floor_c * T) >> 4``, offered if ``M >= thr_c``      ``thr_c = (floor_c * T + 15) >> 4``, offered if ``M > thr_c``
 Partition ports, ``cfg_win_len``      ``WIN_LEN`` of the open window                                 also taken with the last beat of each pass
-Store update, clear and drain         one write enable for the read-add-write and floor sums        that enable is low for a pass whose ``bc_pos`` is at or beyond its ``cfg_win_len``
+Broadcast                             every pass adds its energy                                     only a pass whose ``bc_pos`` is below ``cfg_win_len`` at ``bc_last``
+Store update, clear and drain         one write enable for the read-add-write and floor sums        that enable is low for a pass at or beyond its ``cfg_win_len``, taken at the last beat
 ====================================  ============================================================  ==================================================================================
 
 At the partition ports the floor-sum items carry the smaller sums, and the
@@ -394,86 +404,117 @@ run                 changed by                      records read, base/ECO
 ``ingress_errors``  window gate (``WIN_LEN`` 1)     27 / 27
 ==================  ==============================  ========================
 
-The other runs expect the same records. The partition's unit bench
-sets ``cfg_win_len`` only with the close, so in the ECO revision it must
-present each window's length from the window's first pass on, and its
-reference drops passes at or beyond ``W``. The decision unit's bench takes
-the new rule in its reference, and nothing else in it changes.
+The other runs expect the same records. In ``reset_insert`` the resets fall
+while the decision unit offers position 18 of a drain, whose metrics are 0
+in the base revision's run, and the ECO revision offers no metric of 0. The
+ECO revision's run therefore opens each drained window with a quiet
+antenna-symbol at position 0 and adds noise that grows fourfold from
+position 14 to 24, so that the peak list inserts in the cycles before every
+reset (design review, E6).
+
+The partition's unit bench presents each window's length from the window's
+first pass on, and both unit benches hold both rules in their references
+behind a parameter, which the patches set to the ECO rule. The partition's
+bench has a window of 5 whose last pass, at position 4, is followed by the
+close in the next cycle and by a length of 3 one cycle after the close. The
+held compare keeps that pass, and a compare in the write cycle would drop it
+(design review, E3). The decision unit's bench has one-position windows of
+edges: floors near 2^24, near 2^28, above the clamp and just below the floor
+whose threshold passes 2^24 - 1, ``T`` of 0, 1, 15, 17 and 255, and metrics
+at ``floor(P / 16)``, ``ceil(P / 16)`` and ``ceil(P / 16) + 1`` with and
+without a remainder, with 0 and with 2^24 - 1. Six candidates a window carry
+them, so the peak list shows every offer.
 
 Directed runs
 ~~~~~~~~~~~~~
 
-Two runs separate the revisions, each on one rule only. The generator builds
-each under the four combinations of the model's options and stops unless the
-run's records change with its own rule and not with the other.
+Two runs separate the revisions, each on one rule only. Both are in the base
+tree with the base records and in the bench lists of both revisions.
 
 ``thresh_round`` uses ``WIN_LEN`` 1, so that every floor equals its metric,
-and ``SCALE`` 24 with a matched row at low amplitude, so that metrics stay
-below 64. Its windows cover these edges:
+and ``SCALE`` 24 with matched rows at low amplitude, so that metrics stay
+below 64. Each edge has a window of its own:
 
 * With ``T`` = 1.0 every metric equals its threshold and the product has no
   remainder. The base revision reports eight peaks, the ECO revision none.
 * With ``T`` = 15/16 a metric ``M`` from 1 to 15 equals
   ``ceil(15 * M / 16)`` with a remainder of ``16 - M``, so only the base
-  revision offers it. A metric from 17 to 31 lies one above its rounded-up
-  threshold and is offered in both.
-* With ``T`` = 0 metrics of 0 fill the base revision's list and are absent
-  from the ECO revision's.
+  revision offers it. Four candidates lie above their rounded-up thresholds
+  and are offered in both. At most seven metrics may reach 16, or the list
+  would hold none of the edge metrics (design review, E2).
+* With ``T`` = 0 three metrics are above 0, so metrics of 0 fill the rest of
+  the base revision's list and are absent from the ECO revision's.
 
 ``window_floor`` uses ``THRESH`` 1.5 and windows of 6, 40, 6, 4 and 64
-positions, in this order. A candidate's signal at an inside position is
-offered only in the ECO revision when the same candidate is strong at
-position ``W`` and beyond, because the base floor counts those. The window of
-40 after 6 has signals at 6, 20 and 39 and at 40 and 63, so a gate that used
-the previous window's length, or ``p <= W``, changes its records. The
-following window of 6 puts a strong signal of one candidate at 20, which must
-not raise that candidate's floor. The window of 4 saturates energies at a
-position beyond it, and the window of 64 is the same in both revisions.
-Every peak record carries its floor, so each window also checks the floor
-sums.
+positions, in this order. In the first, a candidate's signal at an inside
+position is offered only in the ECO revision, because the same candidate is
+strong at position ``W`` and beyond and the base floor counts those. The
+window of 40 after 6 has signals at 6, 20 and 39 and at 40 and 63. The
+following window of 6 puts a strong signal of one candidate at 20, which
+must not raise that candidate's floor. The window of 4 saturates energies and
+a metric at position 10, beyond it, and the window of 64 is the same in both
+revisions. Every peak record carries its floor, so each window also checks
+the floor sums.
 
-The decision unit's bench gains a window of edges with large values: floors
-near 2^24, 2^28 and above the clamp, ``T`` of 0, 1, 15, 17 and 255, and
-metrics at ``floor(P / 16)``, ``ceil(P / 16)`` and ``ceil(P / 16) + 1`` with
-and without a remainder, with 0 and with 2^24 - 1. It is added in the base
-tree, and the patch changes only the rule of the bench's reference.
+The generator builds each run under the four combinations of the model's
+options, splits its records into windows and stops unless all of these
+hold:
 
-The two runs join the base tree's cases with the base records. Each revision
-must fail the other's records:
+* the records change with the run's own rule and not with the other;
+* every edge window differs between the revisions, and the last window of
+  ``window_floor`` does not;
+* each half-built form of the rule changes the windows aimed at it.
 
-================  ======================  ==========================================================
+======================  =============================================  ===============
+run                     half-built form                                windows changed
+======================  =============================================  ===============
+``thresh_round``        16 added to the product only (``M > floor``)   15/16
+``thresh_round``        metric row ending in 0 only (``M >= ceil``)    all three
+``window_floor``        gate with the previous window's length         40, second 6
+``window_floor``        gate with ``p <= W``                           40
+``window_floor``        gate on the store write only                   first 6, second 6, 4
+======================  =============================================  ===============
+
+Each revision must fail the other's records in every run whose records
+differ, and each unit bench must fail with the other rule:
+
+================  ======================  ==========================================================================================================
 RTL               records                 outcome
-================  ======================  ==========================================================
+================  ======================  ==========================================================================================================
 base              base                    pass
-base              ECO                     fail in ``windows``, ``thresh_round``, ``window_floor``
-ECO revision      base                    fail in ``windows``, ``thresh_round``, ``window_floor``
+base              ECO                     fail in ``windows``, ``random_1``, ``random_2``, ``ingress_errors``, ``thresh_round``, ``window_floor``
+ECO revision      base                    fail in the same six runs
 ECO revision      ECO                     pass
-================  ======================  ==========================================================
+================  ======================  ==========================================================================================================
 
 Building the revisions
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The files under ``rtl/`` stay frozen. The ECO revision is a copy of the
-tracked files with two patches applied, each a unified diff against the base
-commit that ``patch`` applies with no fuzz, so a patch that no longer fits
-stops the build.
+tracked files with two patches applied in order, each a unified diff that
+``patch`` applies with no fuzz, so a patch that no longer fits stops the
+build.
 
-* ``eco/rimd_corr.patch`` changes the ``update_write`` input in
-  ``rimd_corr_store``, the interface text of the window gate and the
-  partition's unit bench, and adds ``window_floor`` to the bench lists of
-  both design descriptions.
-* ``eco/rimd_top.patch`` changes the two constants in ``rimd_decision`` and
-  the comment above them, the interface text of the threshold and the
-  decision unit's bench, and adds ``thresh_round`` to the bench lists.
+* ``eco/rimd_corr.patch``, against the base commit, adds ``pass_inside`` in
+  ``rimd_corr``, changes the ``update_write`` input and the gate input of
+  ``rimd_corr_store``, the interface text of the window gate and the rule of
+  the partition's unit bench.
+* ``eco/rimd_top.patch``, against the base commit with the partition's patch
+  applied, changes the two compressor inputs in ``rimd_decision`` and the
+  comment above them, the interface text of the threshold, the rule of the
+  decision unit's bench and the stimulus of ``reset_insert``. Both patches
+  change neighbouring items of the interface's Report list, so the top's
+  patch does not apply to the base files alone (design review, E1).
 
-``make eco-tree`` copies the tracked files into ``build/eco/src``, applies
-the two patches in this order and writes the ECO revision's cases there with
-``gen_cases.py --eco``. ``make eco-bench`` runs every run of the ECO bench
-lists in the copy, and ``make eco-cross`` runs the three separating runs on
-each revision against the other's records and passes only if each of them
-fails. Synthesis, the equivalence check of the changed layouts and sign-off
-of the ECO revision run inside the copy with its own build folder. The copy's
-``rimd_top`` instantiates the patched ``rimd_corr``, and the ECO top is laid
-out on the ECO partition's views, so the top is signed off with the changed
-partition inside. When ``window_floor`` passes on the ECO revision, the
-review table names it under R3.
+Neither patch changes the design descriptions, since the bench lists are
+the same in both revisions. ``make eco-tree`` copies the tracked files into
+``build/eco/src``, applies the two patches in this order and writes the ECO
+revision's cases there with ``gen_cases.py --eco``. ``make eco-bench`` runs
+every run of the ECO bench lists and both unit benches in the copy, and
+``make eco-cross`` runs the six runs of the table above and both unit
+benches on each revision against the other's records and rule, and passes
+only if each of them fails. Synthesis, the equivalence check of the changed
+layouts and sign-off of the ECO revision run inside the copy with its own
+build folder. The copy's ``rimd_top`` instantiates the patched
+``rimd_corr``, and the ECO top is laid out on the ECO partition's views, so
+the top is signed off with the changed partition inside.
