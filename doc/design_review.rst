@@ -43,8 +43,8 @@ First review
      - medium
      - The floor-sum update uses the store's write-enable net, so one gate
        removes both.
-     - the later revision's bench run with positions beyond ``WIN_LEN``
-       (not built yet)
+     - run ``window_floor`` in both revisions' bench lists, whose first
+       three windows change under a gate on the store write alone
    * - R4
      - A ``RUN`` rise during a drain cleared positions before they were
        read; a rise inside a sequence packet left a candidate half loaded.
@@ -178,8 +178,11 @@ The findings concern the build and the tests.
        fails in each of these files and the ECO tree is never built.
      - medium
      - The top's patch is made against the base commit with the partition's
-       patch applied, and the build applies them in that order only.
-     - ``make eco-tree`` from a clean copy
+       patch applied, and the build applies them in that order only. Both
+       separating runs are in the base bench lists, so neither patch changes
+       the design descriptions.
+     - ``make eco-tree`` from a copy of ``HEAD``, in which both patches apply
+       with no fuzz; the top's patch alone fails on the Report list
    * - E2
      - A half-built threshold change, with 16 added to the product but the
        metric row still ending in ``4'hF``, offers
@@ -190,12 +193,15 @@ The findings concern the build and the tests.
        ``T`` = 1.0 window alone meets its check, so a ``thresh_round`` that
        hides the 15/16 edge is accepted.
      - medium
-     - Each edge gets a window of its own, and the 15/16 window has at most
-       seven metrics of 16 or more. The generator stops unless the records
-       of every edge window differ between the revisions, and unless the run
-       under the half-built rule differs from the ECO records.
-     - run ``thresh_round``, and the decision unit's bench with a metric at
-       ``ceil(floor_c * T / 16)`` and a remainder
+     - Each edge gets a window of its own, and the 15/16 window has four
+       metrics of 16 or more. The generator compares the records window by
+       window and stops unless every edge window differs between the
+       revisions and each half-built form (16 added to the product only, or
+       the metric row ending in 0 only) changes the windows aimed at it.
+       ``window_floor`` is checked the same way against three half-built
+       gates.
+     - run ``thresh_round``, and the decision unit's bench with one-position
+       edge windows, which RTL of either half-built form fails
    * - E3
      - A gate that compares the position with the partition's pin register
        of ``cfg_win_len`` in place of the pass record passes all twelve runs
@@ -208,8 +214,10 @@ The findings concern the build and the tests.
      - medium
      - The partition's unit bench gains that window, which the partition's
        ports allow, so the register that the change adds is tested for the
-       case it is added for.
-     - the partition's unit bench
+       case it is added for. The bench now presents each window's length
+       from the window's first pass on.
+     - the partition's unit bench, which a compare in the write cycle fails
+       on 16 drain items and the held compare passes
    * - E4
      - Seven flip-flops are more than the gate needs. The decision depends
        only on ``bc_pos`` and ``cfg_win_len`` at the last beat of the pass, so
@@ -218,11 +226,12 @@ The findings concern the build and the tests.
        A copy built that way passed the E3 window, ``windows`` and
        ``ingress_errors``.
      - low
-     - The compare is latched in one flip-flop beside ``pass_position``,
-       whose output gates ``update_write``. The change then adds one scan
-       flip-flop instead of seven and takes the compare off the path into
-       ``update_write``.
-     - the E3 window, and the equivalence check of the changed layout
+     - Adopted. ``pass_inside`` is loaded with ``pass_position`` from
+       ``{1'b0, bc_pos_pin} < cfg_win_len_pin`` and gates ``update_write``.
+       The synthesized netlists differ by that flip-flop and 20 logic cells,
+       21 instances against 36 with seven flip-flops.
+     - the E3 window, ``make eco-bench`` and ``make eco-cross``, and the
+       equivalence check of the changed layout
    * - E5
      - The scan bench takes the chain lengths from the stitch lines of the
        global placement log, which an ECO on the routed layout does not
@@ -230,9 +239,9 @@ The findings concern the build and the tests.
        ("chains hold 16424 flops, the netlists have 16431 scan flops"), and
        the top takes its 48 partition chains from the same log.
      - medium
-     - The ECO step that links the new flip-flops into a chain also writes
-       that chain's new length as a stitch line to a log of the ECO build,
-       and the scan steps of both ECO levels read it.
+     - With E4 one scan flip-flop is added. The ECO step that links it into
+       a chain also writes that chain's new length as a stitch line to a log
+       of the ECO build, and the scan steps of both ECO levels read it.
      - scan shift simulation of both ECO levels
    * - E6
      - In ``reset_insert`` all eight resets fall while the decision unit
@@ -243,15 +252,20 @@ The findings concern the build and the tests.
        are the same in both revisions, so no check shows that the run has
        lost its aim.
      - low
-     - The drained window gets metrics that rise with position around the
-       reset point, so that offers are inserted there in both revisions, and
-       the simulator shows an insertion within a few cycles of each reset.
-     - run ``reset_insert`` in both revisions
+     - In the ECO revision each drained window opens with a quiet
+       antenna-symbol at position 0 and gets noise that grows fourfold from
+       position 14 to 24, so that offers are inserted around the reset
+       point. The base revision's run is unchanged.
+     - run ``reset_insert`` in the ECO revision, where the simulator shows 1
+       to 4 insertions in the 16 cycles before each of the eight resets; in
+       the base revision none (open)
    * - E7
      - The ECO RTL fails ``windows``, ``ingress_errors``, ``random_1`` and
        ``random_2`` on the base records, but the plan's table of RTL and
        records names only ``windows`` among the existing runs.
      - low
      - The table names all six runs that fail on the other revision's
-       records. ``make eco-cross`` keeps its three runs.
-     - ``make eco-cross``
+       records, and ``make eco-cross`` runs all six and both unit benches in
+       both directions.
+     - ``make eco-cross``: each of its 16 runs fails on the other revision's
+       records or rule
