@@ -63,6 +63,8 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``top-signoff``, final layout          sign-off   +40.9  0      1.3   441       0    18,945      49,206
 ``handoff``, partition, numeric SDC    hand-off   +5.3   0      9.2   \-        \-   \-          \-
 ``handoff``, top, numeric SDC          hand-off   +41.1  0      10.7  \-        \-   \-          \-
+``eco-rtl``, partition ECO RTL         synthesis  \-     \-     \-    \-        \-   15,851      59,923
+``eco-rtl``, top ECO RTL               synthesis  \-     \-     \-    \-        \-   15,923      28,155
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
