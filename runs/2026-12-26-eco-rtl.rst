@@ -41,9 +41,9 @@ top        bit 4 inverted               4             0            24          2
 
 The seven-flop row comes from the ECO flow's own comparison of a copy with
 the first plan's partition change. Whole-netlist counts move by synthesis
-noise (partition 59,757 to 59,923 cells, top without its partitions 28,168 to 28,155), while the
-registers go from 16,424 to 16,425 in the partition and stay at 12,138 at
-the top.
+noise (partition 59,757 to 59,923 cells, top without its partitions 28,168
+to 28,155), while the registers go from 16,424 to 16,425 in the partition
+and stay at 12,138 at the top.
 
 Runs
 ----
