@@ -61,6 +61,7 @@ runs                                   base RTL    ECO RTL
 14 bench runs, own records             pass        pass
 partition unit bench, own rule         pass        pass
 decision unit bench, own rule          pass        pass
+four-state reset check                 pass        pass
 =====================================  ==========  ==========
 
 In ``eco-cross`` every run failed on the other revision's records, as
