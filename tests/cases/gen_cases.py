@@ -1174,6 +1174,38 @@ def check_separation(name):
         sys.exit("gen_cases: %s does not separate the revisions: %s" % (name, "; ".join(problems)))
 
 
+# The sign-off bench lists allow twelve runs, so these go there as one run
+# each. Every part starts with both resets, which clear the model as they
+# clear the design, so a joined run is the steps of its parts in turn, with
+# the reader stopped before each reset, and their records in turn.
+JOINED = {
+    "separating": ("thresh_round", "window_floor"),
+    "reset_core_host": ("reset_core", "reset_host"),
+}
+
+
+def case_joined(name):
+    case = Case(name)
+    for index, part in enumerate(JOINED[name]):
+        part_case = CASES[part]()
+        steps = part_case.ops[1:-1]
+        if steps[0] >> 112 != OP_RESET << 8 | CORE | HOST:
+            sys.exit("gen_cases: %s does not start with both resets" % part)
+        # figures and pace steps count antenna-symbols from the start of the run
+        if index and any(step >> 120 in (OP_FIGURES, OP_PACE) for step in steps):
+            sys.exit("gen_cases: %s counts antenna-symbols and can only go first" % part)
+        if index:
+            case.op(OP_READER, a=0)
+        case.ops.extend(steps)
+        case.model.read_log.extend(part_case.model.read_log)
+        case.model.written_log.extend(part_case.model.written_log)
+        case.symbols += part_case.symbols
+        case.estimate += part_case.estimate
+    case.op(OP_END)
+    case.ops[0] = word(OP_BUDGET, d=3 * case.estimate + 30000)
+    return case
+
+
 def write_sequences(directory):
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "sequences.hex"), "w") as handle:
@@ -1197,6 +1229,8 @@ CASES = {
     "random_2": lambda: case_random(2),
     "thresh_round": case_thresh_round,
     "window_floor": case_window_floor,
+    "separating": lambda: case_joined("separating"),
+    "reset_core_host": lambda: case_joined("reset_core_host"),
 }
 
 
@@ -1212,8 +1246,9 @@ def main():
         MODEL_OPTIONS.update(store_beyond_window=False, threshold_round_up=True)
     write_sequences(os.path.join(arguments.out, "common"))
     for name in arguments.names or CASES:
-        if name in SEPARATING:
-            check_separation(name)
+        for part in JOINED.get(name, (name,)):
+            if part in SEPARATING:
+                check_separation(part)
         case = CASES[name]()
         case.write_files(os.path.join(arguments.out, name))
         if arguments.summary:
