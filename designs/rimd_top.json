@@ -49,15 +49,13 @@
       "+test=ingress_errors",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reset_core",
-      "+test=reset_host",
+      "+test=reset_core_host",
       "+test=reset_min",
       "+test=reset_insert",
       "+test=run_control",
       "+test=thresh_zero",
       "+test=windows",
-      "+test=thresh_round",
-      "+test=window_floor"
+      "+test=separating"
     ]
   },
   "spec": "doc/interface.rst",
