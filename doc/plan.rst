@@ -429,7 +429,8 @@ Directed runs
 ~~~~~~~~~~~~~
 
 Two runs separate the revisions, each on one rule only. Both are in the base
-tree with the base records and in the bench lists of both revisions.
+tree with the base records and in the bench lists of both revisions, which
+hold them as one run, ``separating``.
 
 ``thresh_round`` uses ``WIN_LEN`` 1, so that every floor equals its metric,
 and ``SCALE`` 24 with matched rows at low amplitude, so that metrics stay

@@ -31,8 +31,9 @@ against that copy.
 The separating runs ``thresh_round`` and ``window_floor`` and the unit
 benches' edge windows belong to the base tree, with the base records. The
 bench lists are therefore the same in both revisions, and neither patch
-changes the design descriptions. The ECO records are written in the copy by
-``gen_cases.py --eco`` and are not committed.
+changes the design descriptions. The bench lists hold both separating runs as
+one run, ``separating``, and ``eco-cross`` runs them alone. The ECO records
+are written in the copy by ``gen_cases.py --eco`` and are not committed.
 
 Targets
 -------
