@@ -43,8 +43,9 @@ First review
      - medium
      - The floor-sum update uses the store's write-enable net, so one gate
        removes both.
-     - run ``window_floor`` in both revisions' bench lists, whose first
-       three windows change under a gate on the store write alone
+     - run ``window_floor``, in both revisions' bench lists as part of
+       ``separating``, whose first three windows change under a gate on the
+       store write alone
    * - R4
      - A ``RUN`` rise during a drain cleared positions before they were
        read; a rise inside a sequence packet left a candidate half loaded.
