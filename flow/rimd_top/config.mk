@@ -106,9 +106,22 @@ export PRE_CTS_TCL = $(RIMD_TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RIMD_TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 -apply_ndr half
-# Sign-off's extraction read input-port hold paths at FF up to 4.4 ps worse
-# than the routed flow, so hold is repaired to 10 ps.
+# Hold is repaired to 10 ps behind the tree. Global routing mends only what
+# misses, since its wire estimate moves the clock arrivals by up to 40 ps
+# either way from the routed ones, and the last repair after detailed
+# routing aims at ROUTED_HOLD_MARGIN against sign-off's reference register.
+ifneq ($(filter do-5_1_grt,$(MAKECMDGOALS)),)
+export HOLD_SLACK_MARGIN = -1
+else
 export HOLD_SLACK_MARGIN = 10
+endif
 # SRAM clocks lead the registers that write them at FF (flow/common/sram_clock.tcl)
-export SRAM_CLOCK_LEAD = 45
+export SRAM_CLOCK_LEAD = 55
 export MIN_CLK_ROUTING_LAYER = M5
+
+# routing
+# After detailed routing, hold is repaired once more against the reference
+# register that sign-off picks on the routed tree (route_repair.tcl).
+export OR_SEED = 1
+export ROUTED_HOLD_MARGIN = 10
+export ROUTED_SETUP_MARGIN = 15

@@ -53,17 +53,6 @@ read_sdc $::env(LEVEL_SDC)
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 
-# stream input hold
-# Sign-off read the hold of a few sample-data inputs at FF up to 20 ps worse
-# than global routing had, and flat timing, whose mean clock arrival counts
-# the partitions' registers, up to 10 ps short. The flow's repair of every
-# stream input but smp_valid, whose path to the ingress clock gate binds
-# setup, aims 15 ps further. No more: each picosecond of hold delay at FF
-# costs two of setup at SS on these paths, which the input budget and the
-# OCV of the whole clock latency already squeeze. This earlier minimum
-# arrival stays in the flow's constraints only.
-set_input_delay {*}[at_mean_arrival clk] -min -15 \
-  [get_ports {smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tvalid seq_tdata[*] seq_tdest[*] seq_tlast}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -166,18 +155,10 @@ for {set chain $first_chain} {$chain <= $last_chain} {incr chain} {
 repair_timing_helper -setup
 
 # hold
-# The delay cells (HB1xp67 to HB4xp67) take a third of the buffers for the
-# same hold delay, but their delay at SS is 2.5 to 3 times that at FF, and
-# the stream inputs, whose registers clock up to 115 ps before the mean
-# arrival at SS, have no setup slack for that. The top's own paths are
-# repaired with them first, and the stream inputs after, with buffers.
-set stream_input_ports [get_ports {smp_valid smp_data[*] smp_antenna[*] smp_symbol[*] smp_last seq_tvalid seq_tdata[*] seq_tdest[*] seq_tlast}]
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-set_false_path -hold -from $stream_input_ports
-unset_dont_use $delay_cells
-repair_timing_helper -hold
-set_dont_use $delay_cells
-unset_path_exceptions -hold -from $stream_input_ports
+# Hold is repaired with the delay cells (HB1xp67 to HB4xp67), which the
+# platform bars and which take a third of the buffers for the same delay at
+# the same ratio of SS to FF delay.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing_helper -hold
 set hold_buffers 0
 foreach inst [$block getInsts] {
