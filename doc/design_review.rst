@@ -270,3 +270,34 @@ The findings concern the build and the tests.
        both directions.
      - ``make eco-cross``: each of its 16 runs fails on the other revision's
        records or rule
+
+Layout findings
+---------------
+
+A reading of the routed layouts against the plan's cell count gave one
+more finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The routed design held 344,738 cells against the plan's 290,000,
+       about 39,000 of them hold cells: 13,352 at the top and 7,875 in each
+       partition. Scan hops crossed between gated branches, SRAM clock pins
+       were clocked after the registers that write them, the partition's
+       inputs were budgeted at 0 ps although each leaves a channel register,
+       and the top's stream inputs carry the OCV of their whole clock
+       latency against the mean arrival.
+     - medium
+     - Scan chains are walked again by clock leaf behind the tree, SRAM
+       clocks are tapped ahead of their launching registers, the partition's
+       functional inputs get 20 ps of minimum delay, and delay cells serve
+       hold repair. The top's stream inputs remain the largest class.
+     - ``make hold-report-LEVEL`` on each routed level, runs
+       ``hold-closure``
