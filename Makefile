@@ -664,5 +664,8 @@ check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/ri
 	@$(call expect_exit,2,$(call handoff_check,rimd_corr,ss,$(HANDOFF_BAD)/missing.sdc,\
 	  $(BUILD)/checks/handoff_missing.sta.log),handoff_missing_sdc)
 
+# ECO revision on the routed base layouts
+-include flow/eco/eco.mk
+
 # ECO revision tests on the patched copy
 include eco/bench.mk
