@@ -1,0 +1,77 @@
+include = "signoff/rimd_corr.limits.toml"
+design = "build/eco/designs/rimd_corr.json"
+
+[files]
+synth = "build/eco/rimd_corr/synth/rimd_corr.v"
+def = "build/eco/rimd_corr/final.def"
+gds = "build/eco/rimd_corr/orfs/results/asap7/rimd_corr/base/6_final.gds"
+
+# port budgets of the partition, derived in the partition's SDC from the
+# channel registers of the top, whose clock-to-output at FF bounds the
+# earliest change at a functional input
+[[timing.port]]
+name = ["*"]
+input_ns = [0.02, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan and reset inputs come straight from the top's ports
+[[timing.port]]
+name = ["scan_*", "test_mode", "rst_n"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rimd_corr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rimd_corr.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# macros of the top, which the partition's bench runs around it
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# test port that the partition's logic does not read
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the partition's test interface (Puyo-RIMD interface, partition ports), but the partition's clock gates and scan multiplexers take scan_en alone, so no cell inside reads it"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# ECO on the routed base layout
+[frozen]
+start = "build/rimd_corr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO revision is built on the signed-off partition: its ports, pin shapes, pin order and outline are those of the top's floorplan, and no cell of the base may move"
+
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_moved"
+max = 300
