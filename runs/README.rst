@@ -65,6 +65,10 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``handoff``, top, numeric SDC          hand-off   +41.1  0      10.7  \-        \-   \-          \-
 ``eco-rtl``, partition ECO RTL         synthesis  \-     \-     \-    \-        \-   15,851      59,923
 ``eco-rtl``, top ECO RTL               synthesis  \-     \-     \-    \-        \-   15,923      28,155
+``eco-build``, partition ECO           routing    +5.2   0      9.2   \-        0    18,152      73,904
+``eco-build``, partition, slack group  sign-off   +11.1  0      8.3   \-        \-   \-          \-
+``eco-build``, top ECO                 routing    +26.9  0      12.5  \-        0    18,946      49,215
+``eco-build``, top, slack group        sign-off   +40.9  0      1.7   \-        \-   \-          \-
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
