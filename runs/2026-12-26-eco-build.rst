@@ -84,9 +84,12 @@ top        EQUIVALENT   3,880           5.3
 =========  ===========  ==============  ========
 
 The base's routed partition against the patched RTL was not equivalent
-(exit 1, ``make check-eco-equiv-selftest``). The base's routed top against
-the patched RTL ended after 11 minutes with no answer (exit 2), since the
-changed registers lie deep behind the ports, so the top has no such case.
+(exit 1). The base's routed top against the patched RTL ended after 11
+minutes with no answer (exit 2), since the changed registers lie deep behind
+the ports, so the top has no such case. ``make check-eco-selftest`` repeats
+the partition's case, and runs the comparison on two equal netlists ("the
+ECO netlist changes no end point") and with a limit of 10 ("21 new
+instances, over the limit of 10"), each of which must stop it.
 
 The scan shift passed through all 12 chains of the partition and all 58 of
 the top. The ECO step wrote each chain's length to its own stitch log, in

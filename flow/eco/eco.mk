@@ -207,16 +207,22 @@ signoff-eco: eco-layout
 	signoff run signoff/rimd_corr_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_corr
 	signoff run signoff/rimd_top_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_top
 
-# The proof must fail for the base's routed partition against the patched
-# RTL, where the changed write enable reaches an SRAM pin. (At the top the
-# change lies deep behind registers, and the same case ran for 11 minutes
-# to no answer, which fails the target too but shows no difference.)
-.PHONY: check-eco-equiv-selftest
-ECO_EQUIV_BAD := $(ECO)/equiv_selftest/rimd_corr
+# Bad cases: the comparison stops on two equal netlists and on a change over
+# its limit, and the proof fails for the base's routed partition against the
+# patched RTL, where the changed write enable reaches an SRAM pin. (At the
+# top the change lies deep behind registers, and the same case ran for 11
+# minutes to no answer, which fails the target too but shows no difference.)
+.PHONY: check-eco-selftest
+ECO_BAD := $(ECO)/selftest
+eco_cones_corr = $(PYTHON) flow/eco/eco_cones.py --top rimd_corr --base $(rimd_corr_NETLIST) \
+	$(addprefix --lef ,$(ECO_LEFS) $(rimd_corr_ECO_MACRO_LEFS)) $(addprefix --lib ,$(ECO_CELL_LIBS)) \
+	--edits $(ECO_BAD)/edits.tcl --report $(ECO_BAD)/cones.rpt
 
-check-eco-equiv-selftest: $(ECO)/rimd_corr/equiv/routed.pass
-	@rm -rf $(ECO_EQUIV_BAD) && mkdir -p $(ECO_EQUIV_BAD)/in $(BUILD)/checks
-	$(PYTHON) scripts/drop_ports.py $(rimd_corr_RESULTS)/6_final.v $(ECO_EQUIV_BAD)/in/net.v scan_out
-	cp -r $(ECO)/rimd_corr/equiv/routed/in/stages $(ECO)/rimd_corr/equiv/routed/in/ref.v* $(ECO_EQUIV_BAD)/in/
-	cp $(ECO)/rimd_corr/equiv/routed/job.yaml $(ECO_EQUIV_BAD)/job.yaml
-	@$(call expect_exit,1,$(call equiv_cmd,$$(realpath $(ECO_EQUIV_BAD)),job.yaml),eco_equiv_base_netlist)
+check-eco-selftest: $(ECO)/rimd_corr/equiv/routed.pass
+	@rm -rf $(ECO_BAD) && mkdir -p $(ECO_BAD)/in $(BUILD)/checks
+	@$(call expect_exit,1,$(eco_cones_corr) --eco $(rimd_corr_NETLIST),eco_cones_no_change)
+	@$(call expect_exit,1,$(eco_cones_corr) --eco $(rimd_corr_ECO_NETLIST) --limit 10,eco_cones_over_limit)
+	$(PYTHON) scripts/drop_ports.py $(rimd_corr_RESULTS)/6_final.v $(ECO_BAD)/in/net.v scan_out
+	cp -r $(ECO)/rimd_corr/equiv/routed/in/stages $(ECO)/rimd_corr/equiv/routed/in/ref.v* $(ECO_BAD)/in/
+	cp $(ECO)/rimd_corr/equiv/routed/job.yaml $(ECO_BAD)/job.yaml
+	@$(call expect_exit,1,$(call equiv_cmd,$$(realpath $(ECO_BAD)),job.yaml),eco_equiv_base_netlist)
