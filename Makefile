@@ -344,7 +344,7 @@ signoff: signoff-$(LEVEL)
 else
 synth floorplan place cts route views equiv early:
 	@echo "give LEVEL=$(LEVELS)"; exit 1
-signoff: $(addprefix signoff-,$(LEVELS)) own-checks
+signoff: $(addprefix signoff-,$(LEVELS)) own-checks signoff-eco eco-checks
 endif
 
 # the project's own checks beside the sign-off command
@@ -539,6 +539,9 @@ HANDOFF_REVISION ?= base
 HANDOFF_SOURCE_base_rimd_corr := $(rimd_corr_RESULTS)
 HANDOFF_SOURCE_base_rimd_top := $(rimd_top_RESULTS)
 HANDOFF_CONSTRAINTS_base := constraints
+HANDOFF_SOURCE_eco_rimd_corr := $(ROOT)/$(BUILD)/eco/rimd_corr/orfs/results/asap7/rimd_corr/base
+HANDOFF_SOURCE_eco_rimd_top := $(ROOT)/$(BUILD)/eco/rimd_top/orfs/results/asap7/rimd_top/base
+HANDOFF_CONSTRAINTS_eco := constraints
 
 HANDOFF_LEVELS := rimd_corr rimd_top
 HANDOFF_CORNERS := ss tt ff
@@ -666,6 +669,10 @@ check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/ri
 
 # ECO revision on the routed base layouts
 -include flow/eco/eco.mk
+
+# the ECO revision's own checks beside its two sign-off runs
+.PHONY: eco-checks
+eco-checks: eco-equiv eco-scan eco-bench eco-cross check-eco-selftest
 
 # ECO revision tests on the patched copy
 include eco/bench.mk

@@ -204,8 +204,8 @@ eco-scan: check-scan-eco-corr check-scan-eco-top
 # whole sign-off of both ECO layouts, the partition first, since the top's
 # levels check reads the partition's report
 signoff-eco: eco-layout
-	signoff run signoff/rimd_corr_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_corr
-	signoff run signoff/rimd_top_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_top
+	signoff run signoff/rimd_corr_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_corr $(SIGNOFF_ARGS)
+	signoff run signoff/rimd_top_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_top $(SIGNOFF_ARGS)
 
 # Bad cases: the comparison stops on two equal netlists and on a change over
 # its limit, and the proof fails for the base's routed partition against the
