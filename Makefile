@@ -380,7 +380,14 @@ $(foreach level,$(LEVELS),$(eval check-route-$(level): $(BUILD)/$(level)/route.d
 # bars. The top needs the routed partition's views.
 .PHONY: ci $(addprefix ci-,$(LEVELS))
 ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS)) \
-	check-scan-corr check-scan-top check-scan-selftest
+	check-scan-corr check-scan-top check-scan-selftest ci-eco
+
+# the ECO revision: patches, bench and cross runs, and the equivalence proof
+# of both routed ECO netlists
+.PHONY: ci-eco
+ci-eco: $(addprefix ci-,$(LEVELS))
+	$(MAKE) --no-print-directory eco-bench eco-cross
+	$(MAKE) --no-print-directory eco-equiv
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench,mutants,coverage
