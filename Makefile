@@ -344,7 +344,15 @@ signoff: signoff-$(LEVEL)
 else
 synth floorplan place cts route views equiv early:
 	@echo "give LEVEL=$(LEVELS)"; exit 1
-signoff: $(addprefix signoff-,$(LEVELS)) own-checks signoff-eco eco-checks
+# Each step is a make of its own: the top's synthesis and flow settings look
+# for the partition's views when make reads them, and a single make would
+# have read them before the views existed, and taken the stand-in.
+signoff:
+	$(MAKE) --no-print-directory signoff-rimd_corr views-rimd_corr
+	$(MAKE) --no-print-directory signoff-rimd_top
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory eco-checks
 endif
 
 # the project's own checks beside the sign-off command
@@ -366,7 +374,8 @@ check-partition-taps-selftest: $(BUILD)/rimd_top/route.done
 	@$(call expect_exit,1,$(PYTHON_EXE) scripts/check_partition_taps.py $(TOP_GDS) tests/cases/wells/one_tap.def,taps_bad_case)
 	@$(call expect_exit,2,$(PYTHON_EXE) scripts/check_partition_taps.py $(TOP_GDS) tests/cases/wells/missing.def,taps_missing_input)
 
-signoff-rimd_top: signoff-rimd_corr views-rimd_corr
+# The top's levels check reads the partition's sign-off report.
+signoff-rimd_top: views-rimd_corr
 
 # routed summary against the CI bars
 .PHONY: $(addprefix check-route-,$(LEVELS))
