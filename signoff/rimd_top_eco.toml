@@ -279,7 +279,7 @@ sources.VSS = [
 start = "build/rimd_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # the cells of the old compressor cones, which the ECO leaves without a load
-except = ["_44308_", "_44309_", "_44311_", "_44312_", "_44313_", "_44314_", "_44315_", "_44316_", "_44317_", "_44318_", "_44319_", "_44320_", "_44321_", "_44322_", "_44394_"]
+except = ["_44332_", "_44333_", "_44337_", "_44338_", "_44339_", "_44340_", "_44341_", "_44342_", "_44343_", "_44344_", "_44345_", "_44417_", "remap8035"]
 reason = "the ECO revision is built on the routed base top: its ports, pin shapes, pin order and outline are the SoC's, and no cell of the base may move; the excepted cells fed only the old inputs of c_sum_q[4], c_carry_q[5], d_generate_q[0] and d_propagate_q[0] and are removed with them"
 
 [[goal]]
