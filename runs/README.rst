@@ -69,6 +69,12 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``eco-build``, partition, slack group  sign-off   +11.1  0      8.3   \-        \-   \-          \-
 ``eco-build``, top ECO                 routing    +26.9  0      12.5  \-        0    18,946      49,215
 ``eco-build``, top, slack group        sign-off   +40.9  0      1.7   \-        \-   \-          \-
+``hold-closure``, partition            GRT        +25.7  0      10.3  15        \-   17,623      \-
+``hold-closure``, partition, final     routing    +25.5  0      9.4   27        0    17,608      67,792
+``hold-closure``, top, delay cells     GRT        -20.7  -5.2k  10.1  836       \-   \-          \-
+``hold-closure``, top, c9364e8         routing    +18.7  0      9.9   1,080     0    \-          \-
+``hold-closure``, top, final           routing    +26.9  0      14.1  1,637     0    18,170      40,669
+``clean-signoff``, partition           sign-off   +31.8  0      10.5  27        0    17,608      67,792
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
