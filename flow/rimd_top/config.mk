@@ -116,7 +116,7 @@ else
 export HOLD_SLACK_MARGIN = 10
 endif
 # SRAM clocks lead the registers that write them at FF (flow/common/sram_clock.tcl)
-export SRAM_CLOCK_LEAD = 55
+export SRAM_CLOCK_LEAD = 70
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing

@@ -65,6 +65,8 @@ source $::env(RIMD_ROOT)/flow/common/sram_clock.tcl
 set leaves [dict create clk [register_leaves $block clk] hclk [register_leaves $block hclk]]
 set index 0
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_trunks [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin_name clock
   set pin [[$block findInst $name] findITerm $pin_name]
@@ -75,7 +77,45 @@ foreach entry $::sram_clock_pins {
     lappend near [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $net]
   }
   lassign [lindex [lsort -integer -index 0 $near] 0] distance net
-  sram_clock_tap $block $pin $net $clock $buffer_master "sram_clock_$index" $::env(SRAM_CLOCK_LEAD)
+  # The tap starts from the first net above the leaf that drives no register
+  # or clock gate: SRAM buffers on a net with registers slowed it, and its
+  # registers at the stream ports then arrived 53 ps after the mean at SS,
+  # over the port skew limit.
+  set trunk $net
+  while {[$trunk getFirstOutput] ne "NULL"} {
+    set trunk [[[[$trunk getFirstOutput] getInst] findITerm A] getNet]
+    set registers 0
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers == 0} {
+      break
+    }
+  }
+  set buffer [sram_clock_tap $block $pin $trunk $clock $buffer_master "sram_clock_$index" $::env(SRAM_CLOCK_LEAD)]
+
+  # The way to the SRAMs leaves the tree through one buffer a net, placed at
+  # the net's driver, so that the tree's net carries no long wire to them.
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  if {![dict exists $sram_trunks [$feed getName]]} {
+    set trunk_buffer [odb::dbInst_create $block $trunk_master "sram_trunk_[dict size $sram_trunks]_buffer"]
+    set trunk_net [odb::dbNet_create $block "sram_trunk_[dict size $sram_trunks]"]
+    $trunk_net setSigType CLOCK
+    [$trunk_buffer findITerm A] connect $feed
+    [$trunk_buffer findITerm Y] connect $trunk_net
+    if {[$feed getFirstOutput] ne "NULL"} {
+      $trunk_buffer setLocation {*}[[[$feed getFirstOutput] getInst] getLocation]
+    } else {
+      $trunk_buffer setLocation {*}[$buffer getLocation]
+    }
+    $trunk_buffer setPlacementStatus PLACED
+    dict set sram_trunks [$feed getName] $trunk_net
+  }
+  $input disconnect
+  $input connect [dict get $sram_trunks [$feed getName]]
   incr index
 }
 global_connect
