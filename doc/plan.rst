@@ -178,8 +178,17 @@ Each partition builds its own tree to a fixed insertion delay. The top
 drives each partition's ``clk`` pin early by the latency in the partition's
 timing view, so partition registers and the top's channel registers see the
 same arrival and the boundary closes without hold buffers on every channel
-bit. SRAM clock pins join the register tree. Lanes, the store logic and the
-decision unit have clock gates whose test enable is ``scan_en``.
+bit. Lanes, the store logic and the decision unit have clock gates whose
+test enable is ``scan_en``.
+
+An SRAM needs 50 ps of hold on inputs that come straight from registers, so
+each SRAM clock pin gets a buffer of its own, tapped from the register tree
+ahead of the earliest register that writes it: by 45 ps at FF in a
+partition and by 70 ps at the top, where the taps leave the tree through
+one buffer at the feeding net's driver so that no tree net carries the long
+wires to the SRAMs. A partition's functional inputs all leave channel
+registers of the top, so their minimum input delay is the 20 ps that such a
+register's clock-to-output at FF exceeds; scan and reset inputs have 0.
 
 Power
 -----
@@ -217,10 +226,13 @@ Test
 Full scan uses every functional flip-flop, with separate chains for ``clk``
 and ``hclk`` of at most 1,500 flip-flops each. The first synthesis gave
 16,424 flip-flops in a partition, so it has 12 chains of about 1,370, and
-the top has 9 ``clk`` chains and 1 ``hclk`` chain. The ``shift`` mode holds
-``scan_en`` and ``test_mode`` at 1. Spare-cell clusters are placed near the
-store write control in each partition and near the decision unit's threshold
-logic, for the two changes planned after netlist freeze.
+the top has 9 ``clk`` chains and 1 ``hclk`` chain. The chains are stitched
+by location after global placement and walked again behind the clock tree,
+leaf by leaf, each keeping its flip-flops, so that a hop from one flip-flop
+to the next rarely captures later than it launches. The ``shift`` mode holds
+``scan_en`` and ``test_mode`` at 1. A spare-cell cluster is placed near the
+store write control in each partition for the changes planned after netlist
+freeze; the top has none.
 
 RTL freeze
 ----------
