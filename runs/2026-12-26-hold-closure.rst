@@ -6,25 +6,26 @@ The layouts signed off earlier held 7,875 hold cells in each partition and
 path that each one serves (``make hold-report-LEVEL``, which follows each
 cell named ``hold*`` back to the cell that launches its path and forward to
 the pins that it serves), before and after, on the routed databases of
-commits 0b4af07 (partition, before), 85b4526 (top, before) and 3b1dcd5
-(both, after, the layouts of the last whole sign-off run):
+commits 0b4af07 (partition, before), 85b4526 (top, before), 71a6a33
+(partition, after) and 21488d1 (top, after), the layouts of the last whole
+sign-off runs:
 
 =================================================  ======  =====  ======  =====
 path kind                                          partition      top
                                                    before  after  before  after
 =================================================  ======  =====  ======  =====
-input port into a register                         1,958   700    6,207   2,246
-scan input, from a register on another leaf        2,958   653    2,999   161
-register into an SRAM or partition input           2,584   259    3,342   582
-register into a register's data input              155     4      451     1,204
-logic into a register's data input                 139     140    169     74
-other                                              81      38     184     25
-all                                                7,875   1,794  13,352  4,292
+input port into a register                         1,958   700    6,207   1,729
+scan input, from a register on another leaf        2,958   653    2,999   154
+register into an SRAM or partition input           2,584   259    3,342   845
+register into a register's data input              155     4      451     1,376
+logic into a register's data input                 139     140    169     70
+other                                              81      38     184     14
+all                                                7,875   1,794  13,352  4,188
 =================================================  ======  =====  ======  =====
 
 The "before" rows were counted with a first version of the same walk. The
 routed cells (without taps and fill) fell from 73,883 to 67,792 in each
-partition and from 49,206 to 40,669 at the top, 311,837 in all against the
+partition and from 49,206 to 40,469 at the top, 311,637 in all against the
 plan's 290,000.
 
 Causes and fixes
@@ -115,7 +116,23 @@ mends only misses, last repair after routing
 against sign-off's reference register, SRAM
 lead 55 ps (commit db53aab)
 SRAM taps timed at the pin                      routed  +2.9    +4.1   \-      1,902
+SRAM taps through one buffer at the feeding     routed  +15.3   +14.2  4,188   1,383
+net's driver, lead 70 ps (commit 21488d1)
 ==============================================  ======  ======  =====  ======  ========
+
+The whole sign-off of the layout of commit db53aab failed one check, the
+port skew of the stream interface::
+
+  FAIL  clocks       14 of 16 items passed, 921 s
+          fail port_skew/func/SS/clk: 0.053381 ns (at most 0.037035), u_seq_loader.word_q[1]$_DFFE_PP_/CLK at 0.7206, mean 0.6672; 13 of 792 port registers over
+
+Three of the symbol buffer's SRAM clock buffers hung on one tree net, with
+their long wires to the SRAMs, and the sequence loader's registers below
+that net arrived 53 ps after the mean at SS. The taps now leave the tree
+through one buffer at the feeding net's driver. The same measure in the
+flow's extraction read 55.5 ps on the old layout and 22.8 ps at SS and
+21.2 ps at FF on the new one; the SRAMs lead their registers by 70 ps in
+place of 55 to make up for the extra buffer.
 
 The hold figures of the last repair are read against the reference
 register that the earlier steps fixed; the repair's own figure against
@@ -136,15 +153,16 @@ enable by 13 ps, so the branches stay as the tree builds them.
 What limits the top
 -------------------
 
-The top holds 4,292 hold cells against an aim of 3,000, after the three
+The top holds 4,188 hold cells against an aim of 3,000, after the three
 attempts at its stream inputs above. Two classes stay large:
 
-* the stream inputs (2,246, about three delay cells an input): the locked
+* the stream inputs (1,729, about two delay cells an input): the locked
   budget gives them 0 ps of minimum delay from the register nearest the
   mean, and the 10% of OCV on a clock latency of about 450 ps at FF that no
   common path offsets is 45 ps before any margin;
 * the hop from the ingress data registers to the symbol buffer's write data
-  (459) and from the symbol buffer's read data into the middle stages (91):
+  and from the symbol buffer's read data into the middle stages (together
+  about 550 on the layout of commit db53aab):
   both are copies without logic between two gated branches, so the 8 ps of
   uncertainty, the 10 ps margin and the OCV of the branches below their
   common point exceed the clock-to-output.
