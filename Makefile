@@ -91,7 +91,7 @@ $(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tc
 $(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl scan_stitch.tcl clock_plan.tcl)) \
 	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
 $(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl)) flow/common/sram_clock.tcl flow/common/scan_order.tcl
-$(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_route.tcl route_repair.tcl))
+$(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_route.tcl)) $$($(1)_ROUTE_REPAIR)
 $(1)_WORK := $(ROOT)/$(BUILD)/$(1)/orfs
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -180,7 +180,7 @@ $$($(1)_DIR)/grt.done: $$($(1)_STAMPS)/route.hash $$($(1)_DIR)/cts.done
 
 $$($(1)_DIR)/route.done: $$($(1)_DIR)/grt.done
 	$$($(1)_ORFS_ROUTER) do-5_2_route > $$($(1)_DIR)/route.log 2>&1 || { tail -20 $$($(1)_DIR)/route.log; exit 1; }
-	$$(if $$(wildcard flow/$(1)/route_repair.tcl),$$($(1)_ORFS_ROUTER) run RUN_SCRIPT=$(ROOT)/flow/$(1)/route_repair.tcl \
+	$$(if $$($(1)_ROUTE_REPAIR),$$($(1)_ORFS_ROUTER) run RUN_SCRIPT=$(ROOT)/$$($(1)_ROUTE_REPAIR) \
 	  RUN_LOG_NAME_STEM=5_2_repair STAGE=route LEVEL_SDC=$(ROOT)/$$($(1)_SDC) > $$($(1)_DIR)/route_repair.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/route_repair.log; exit 1; })
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish > $$($(1)_DIR)/finish.log 2>&1 \

@@ -121,7 +121,7 @@ export MIN_CLK_ROUTING_LAYER = M5
 
 # routing
 # After detailed routing, hold is repaired once more against the reference
-# register that sign-off picks on the routed tree (route_repair.tcl).
+# register that sign-off picks on the routed tree (tools/route_repair.tcl).
 export OR_SEED = 1
 export ROUTED_HOLD_MARGIN = 10
 export ROUTED_SETUP_MARGIN = 15

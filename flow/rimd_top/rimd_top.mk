@@ -2,6 +2,8 @@ LEVELS += rimd_top
 rimd_top_MACROS := fakeram7_256x256 fakeregfile_64x64
 rimd_top_CLOCKS := clk hclk
 rimd_top_DONT_USE := $(FLOW_DONT_USE_DELAY)
+# last hold repair after detailed routing, against sign-off's reference
+rimd_top_ROUTE_REPAIR := tools/route_repair.tcl
 
 # correlator partition
 # The top sees rimd_corr through its timing view, which takes the place of its
