@@ -16,6 +16,16 @@ set_false_path -from [get_ports {scan_en test_mode}]
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
+# The functional constraints leave the scan inputs without hold, and the
+# shift mode times the path from each of the top's own chain inputs to its
+# first flop against the mean arrival. Those paths join this repair.
+set last_chain [expr {$::env(SCAN_FIRST_CHAIN) + $::env(SCAN_CLK_CHAINS)}]
+for {set chain $::env(SCAN_FIRST_CHAIN)} {$chain <= $last_chain} {incr chain} {
+  set port [get_ports "scan_in\[$chain\]"]
+  unset_path_exceptions -hold -from $port
+  set_input_delay {*}[at_mean_arrival [expr {$chain == $last_chain ? "hclk" : "clk"}]] -min 0 $port
+}
+
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_SETUP_MARGIN) \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args [list -or_seed $::env(OR_SEED)]
