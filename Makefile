@@ -362,9 +362,8 @@ own-checks: check-selftest check-xcheck check-xcheck-selftest check-floorplan ch
 	check-flat check-flat-selftest \
 	check-partition-taps check-partition-taps-selftest
 
-# The top's sign-off counts only the top's own tap cells, so this check
-# stands in for the partitions' n-wells: the merged GDS must hold every tap of
-# the routed partition.
+# The merged GDS must hold every tap of the routed partition, where the
+# partition's own layout put it.
 TOP_GDS := $(BUILD)/rimd_top/orfs/results/asap7/rimd_top/base/6_final.gds
 .PHONY: check-partition-taps check-partition-taps-selftest
 check-partition-taps: $(BUILD)/rimd_corr/route.done $(BUILD)/rimd_top/route.done

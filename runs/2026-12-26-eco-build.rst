@@ -104,11 +104,29 @@ seconds: copy and patches, both syntheses, both ECO layouts to merged GDS,
 the partition's views, both proofs and both scan runs. A run with unchanged
 inputs redoes only the scan simulations (6 seconds).
 
+On the clean build
+------------------
+
+The ECO revision was built again by ``make eco`` in the clean build's
+folder, on the final base layouts (partition of commit 71a6a33, top of
+commit 5bc9b95). The same registers changed. The partition again took 21
+new instances. The top took 25 new instances and lost 13 cells of the old
+compressor cones; none moved. Synthesis of the unchanged base top names
+those cells the same in every build, so the top's ECO configuration lists
+them by name (commit 8044344). Both routed ECO netlists were proved equal to
+the patched RTL, and the scan shift passed through all 12 and 58 chains.
+
+=========  =====  =====  =======  ==================  ========================
+level      added  moved  removed  flow's routed        sign-off
+                                  timing (ps)
+=========  =====  =====  =======  ==================  ========================
+partition  21     0      0        +25.3 SS, +9.4 FF   SIGNOFF PASS, 29 checks
+top        25     0      13       +15.3 SS, +14.2 FF  @TOP_ECO@
+=========  =====  =====  =======  ==================  ========================
+
 Not checked
 -----------
 
-Neither whole ECO sign-off was run (``make signoff-eco``), so the bench,
-gate simulation, mutants, DRC, LVS, IR drop and levels checks of the ECO
-revision are open. The guarded repair after routing has never run. The
-``frozen.except`` list of the top names the removed cells of this build,
-and must be renewed if the base top is routed again.
+The guarded repair after routing has never run. The top's
+``frozen.except`` list names the removed cells of the base top's
+synthesis, and must be renewed if that synthesis changes.

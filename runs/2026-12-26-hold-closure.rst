@@ -7,7 +7,7 @@ path that each one serves (``make hold-report-LEVEL``, which follows each
 cell named ``hold*`` back to the cell that launches its path and forward to
 the pins that it serves), before and after, on the routed databases of
 commits 0b4af07 (partition, before), 85b4526 (top, before), 71a6a33
-(partition, after) and 21488d1 (top, after), the layouts of the last whole
+(partition, after) and 5bc9b95 (top, after), the layouts of the last whole
 sign-off runs:
 
 =================================================  ======  =====  ======  =====
@@ -17,15 +17,15 @@ path kind                                          partition      top
 input port into a register                         1,958   700    6,207   1,729
 scan input, from a register on another leaf        2,958   653    2,999   154
 register into an SRAM or partition input           2,584   259    3,342   845
-register into a register's data input              155     4      451     1,376
+register into a register's data input              155     4      451     1,373
 logic into a register's data input                 139     140    169     70
 other                                              81      38     184     14
-all                                                7,875   1,794  13,352  4,188
+all                                                7,875   1,794  13,352  4,185
 =================================================  ======  =====  ======  =====
 
 The "before" rows were counted with a first version of the same walk. The
 routed cells (without taps and fill) fell from 73,883 to 67,792 in each
-partition and from 49,206 to 40,469 at the top, 311,637 in all against the
+partition and from 49,206 to 40,466 at the top, 311,634 in all against the
 plan's 290,000.
 
 Causes and fixes
@@ -118,6 +118,8 @@ lead 55 ps (commit db53aab)
 SRAM taps timed at the pin                      routed  +2.9    +4.1   \-      1,902
 SRAM taps through one buffer at the feeding     routed  +15.3   +14.2  4,188   1,383
 net's driver, lead 70 ps (commit 21488d1)
+the last repair also takes the shift-mode      routed  +15.3   +14.2  4,185   1,383
+hold of the top's scan inputs (commit 5bc9b95)
 ==============================================  ======  ======  =====  ======  ========
 
 The whole sign-off of the layout of commit db53aab failed one check, the
@@ -133,6 +135,12 @@ through one buffer at the feeding net's driver. The same measure in the
 flow's extraction read 55.5 ps on the old layout and 22.8 ps at SS and
 21.2 ps at FF on the new one; the SRAMs lead their registers by 70 ps in
 place of 55 to make up for the extra buffer.
+
+The next whole run of the top then missed the shift-mode hold of one scan
+input by 6.4 ps (``scan_in[48]`` to the first flop of chain 48). The delay
+cells that the tree step puts behind each chain input aim at the flop's
+clock arrival estimated from placement; the last repair after routing now
+also times those paths, against the mean arrival as the shift mode does.
 
 The hold figures of the last repair are read against the reference
 register that the earlier steps fixed; the repair's own figure against
@@ -153,7 +161,7 @@ enable by 13 ps, so the branches stay as the tree builds them.
 What limits the top
 -------------------
 
-The top holds 4,188 hold cells against an aim of 3,000, after the three
+The top holds 4,185 hold cells against an aim of 3,000, after the three
 attempts at its stream inputs above. Two classes stay large:
 
 * the stream inputs (1,729, about two delay cells an input): the locked

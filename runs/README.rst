@@ -73,7 +73,8 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``hold-closure``, partition, final     routing    +25.5  0      9.4   27        0    17,608      67,792
 ``hold-closure``, top, delay cells     GRT        -20.7  -5.2k  10.1  836       \-   \-          \-
 ``hold-closure``, top, c9364e8         routing    +18.7  0      9.9   1,080     0    \-          \-
-``hold-closure``, top, final           routing    +26.9  0      14.1  1,637     0    18,170      40,669
+``hold-closure``, top, db53aab         routing    +26.9  0      14.1  1,637     0    18,170      40,669
+``hold-closure``, top, final           routing    +15.3  0      14.2  1,383     0    18,170      40,466
 ``clean-signoff``, partition           sign-off   +31.8  0      10.5  27        0    17,608      67,792
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 """Check that the top's GDS carries every tap cell of the routed partition.
 
-The top's sign-off traces the partitions only to their pins and counts only
-the top's own tap cells, so it reports every n-well inside a partition. The
-partition's own sign-off checks those wells on its GDS. This check stands in
-at the top: the partition cell in the top's merged GDS must hold a tap cell
-at each place where the partition's routed DEF has one, and no other.
+The partition cell in the top's merged GDS must hold a tap cell at each
+place where the partition's routed DEF has one, and no other. Sign-off's
+well item at the top counts only the tap master that the top places, which
+is the partition's since the top places the RVT tap too; this check ties
+the merged copy to the partition's own layout.
 """
 
 import argparse
