@@ -387,19 +387,19 @@ mean spacing of accepted antenna-symbols inside a window must be at most 251
 Requests that meet
 ------------------
 
-=======================================  ==================================================================
-case                                      outcome
-=======================================  ==================================================================
-ingress fills a half while it is replayed  cannot happen: a half is written only after its replay ended
-store update against drain and clear       the sequencer starts an update at position ``p`` of a new window only once every partition has read and cleared position ``p`` (``dr_progress`` > ``p``), so the update always follows the clear
-store update against ``RUN`` clear         the clear completes before the first window opens
-bank load while running                    ``seq_tready`` is low while running, so no load happens
-``RUN`` rise during a drain or packet      the rise waits, ``CORE_STATUS`` bit 1 shows it
-report FIFO full                           see Report: a window is written whole or not at all
-configuration written while running        taken at the next window start, ``RUN`` at once
-``REPORT_HI`` read while the core writes   the read removes the oldest entry, the write adds behind it
-close request while no window is open      ignored
-=======================================  ==================================================================
+===========================================  ==================================================================
+case                                         outcome
+===========================================  ==================================================================
+ingress fills a half while it is replayed    cannot happen: a half is written only after its replay ended
+store update against drain and clear         the sequencer starts an update at position ``p`` of a new window only once every partition has read and cleared position ``p`` (``dr_progress`` > ``p``), so the update always follows the clear
+store update against ``RUN`` clear           the clear completes before the first window opens
+bank load while running                      ``seq_tready`` is low while running, so no load happens
+``RUN`` rise during a drain or packet        the rise waits, ``CORE_STATUS`` bit 1 shows it
+report FIFO full                             see Report: a window is written whole or not at all
+configuration written while running          taken at the next window start, ``RUN`` at once
+``REPORT_HI`` read while the core writes     the read removes the oldest entry, the write adds behind it
+close request while no window is open        ignored
+===========================================  ==================================================================
 
 Partition ports
 ---------------

@@ -16,12 +16,13 @@ figure                      first RTL,      current RTL,
 standard cells              29,437          29,826
 registers                   11,483          11,676
 standard cell area (um2)    4,542           4,774
-macros                      4 partitions, 4 fakeram7_256x256, 1 fakeregfile_64x64
+macros                      9               9
 SLVT share                  \-              1.5%
 LVT share                   \-              2.0%
 ==========================  ==============  ==============
 
-The count is near the planned 30,000 cells. Half of the registers are in the
+The macros are the four partitions, four fakeram7_256x256 and one
+fakeregfile_64x64. The count is near the planned 30,000 cells. Half of the registers are in the
 decision unit (5,150, of which 2,790 hold the 96 floors), and the channel and
 mid registers take another 3,800.
 

@@ -10,18 +10,18 @@ commits 0b4af07 (partition, before), 85b4526 (top, before), 71a6a33
 (partition, after) and 5bc9b95 (top, after), the layouts of the last whole
 sign-off runs:
 
-=================================================  ======  =====  ======  =====
-path kind                                          partition      top
-                                                   before  after  before  after
-=================================================  ======  =====  ======  =====
-input port into a register                         1,958   700    6,207   1,729
-scan input, from a register on another leaf        2,958   653    2,999   154
-register into an SRAM or partition input           2,584   259    3,342   845
-register into a register's data input              155     4      451     1,373
-logic into a register's data input                 139     140    169     70
-other                                              81      38     184     14
-all                                                7,875   1,794  13,352  4,185
-=================================================  ======  =====  ======  =====
+=================================================  =========  =========  ======  =====
+path kind                                          partition  partition  top     top
+                                                   before     after      before  after
+=================================================  =========  =========  ======  =====
+input port into a register                         1,958      700        6,207   1,729
+scan input, from a register on another leaf        2,958      653        2,999   154
+register into an SRAM or partition input           2,584      259        3,342   845
+register into a register's data input              155        4          451     1,373
+logic into a register's data input                 139        140        169     70
+other                                              81         38         184     14
+all                                                7,875      1,794      13,352  4,185
+=================================================  =========  =========  ======  =====
 
 The "before" rows were counted with a first version of the same walk. The
 routed cells (without taps and fill) fell from 73,883 to 67,792 in each
@@ -82,45 +82,45 @@ every repair.
 Partition
 ---------
 
-==============================================  ======  ======  =====  ======  ========
-layout (flow's own timer)                       stage   setup   hold   hold    area
-                                                        SS(ps)  FF(ps) cells   (um2)
-==============================================  ======  ======  =====  ======  ========
-signed off earlier (commit 0b4af07)             routed  +5.2    +9.2   7,875   18,150
-scan order, SRAM taps, 20 ps inputs, delay      GRT     +25.7   +10.3  1,788   17,623
+==============================================  ======  ======  ======  ======  ========
+layout (flow's own timer)                       stage   setup   hold    hold    area
+                                                        SS(ps)  FF(ps)  cells   (um2)
+==============================================  ======  ======  ======  ======  ========
+signed off earlier (commit 0b4af07)             routed  +5.2    +9.2    7,875   18,150
+scan order, SRAM taps, 20 ps inputs, delay      GRT     +25.7   +10.3   1,788   17,623
 cells in every repair
-delay cells after the tree only                 routed  +20.7   +9.6   2,019   17,656
-delay cells in every repair                     routed  +25.5   +9.4   1,794   17,608
-==============================================  ======  ======  =====  ======  ========
+delay cells after the tree only                 routed  +20.7   +9.6    2,019   17,656
+delay cells in every repair                     routed  +25.5   +9.4    1,794   17,608
+==============================================  ======  ======  ======  ======  ========
 
 Top
 ---
 
-==============================================  ======  ======  =====  ======  ========
-layout (flow's own timer)                       stage   setup   hold   hold    GRT
-                                                        SS(ps)  FF(ps) cells   overflow
-==============================================  ======  ======  =====  ======  ========
-signed off earlier (commit 85b4526)             routed  +26.9   +12.5  13,352  441
-scan order, SRAM taps, delay cells everywhere   GRT     -20.7   +10.1  5,429   836
-delay cells for the top's own paths, buffers    GRT     -3.8    +15.3  7,906   1,068
+==============================================  ======  ======  ======  ======  ========
+layout (flow's own timer)                       stage   setup   hold    hold    GRT
+                                                        SS(ps)  FF(ps)  cells   overflow
+==============================================  ======  ======  ======  ======  ========
+signed off earlier (commit 85b4526)             routed  +26.9   +12.5   13,352  441
+scan order, SRAM taps, delay cells everywhere   GRT     -20.7   +10.1   5,429   836
+delay cells for the top's own paths, buffers    GRT     -3.8    +15.3   7,906   1,068
 for the stream inputs
-sample data branches without inner levels       GRT     +5.8    +5.2   7,755   1,068
-scan order along each chain's own walk, new     routed  -9.3    +14.1  8,322   1,227
+sample data branches without inner levels       GRT     +5.8    +5.2    7,755   1,068
+scan order along each chain's own walk, new     routed  -9.3    +14.1   8,322   1,227
 partition views
-hold margins 10 ps, streams 15 ps further       routed  -12.0   +9.4   6,792   787
-branches as built, margins as above             routed  +18.7   +9.9   7,640   1,080
+hold margins 10 ps, streams 15 ps further       routed  -12.0   +9.4    6,792   787
+branches as built, margins as above             routed  +18.7   +9.9    7,640   1,080
 (commit c9364e8)
-delay cells everywhere, margins as above        routed  +8.3    +4.5   4,466   709
-no earlier stream arrival, global routing       routed  +26.9   +14.1  4,292   1,637
+delay cells everywhere, margins as above        routed  +8.3    +4.5    4,466   709
+no earlier stream arrival, global routing       routed  +26.9   +14.1   4,292   1,637
 mends only misses, last repair after routing
 against sign-off's reference register, SRAM
 lead 55 ps (commit db53aab)
-SRAM taps timed at the pin                      routed  +2.9    +4.1   \-      1,902
-SRAM taps through one buffer at the feeding     routed  +15.3   +14.2  4,188   1,383
+SRAM taps timed at the pin                      routed  +2.9    +4.1    \-      1,902
+SRAM taps through one buffer at the feeding     routed  +15.3   +14.2   4,188   1,383
 net's driver, lead 70 ps (commit 21488d1)
-the last repair also takes the shift-mode      routed  +15.3   +14.2  4,185   1,383
+the last repair also takes the shift-mode       routed  +15.3   +14.2   4,185   1,383
 hold of the top's scan inputs (commit 5bc9b95)
-==============================================  ======  ======  =====  ======  ========
+==============================================  ======  ======  ======  ======  ========
 
 The whole sign-off of the layout of commit db53aab failed one check, the
 port skew of the stream interface::

@@ -76,6 +76,8 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``hold-closure``, top, db53aab         routing    +26.9  0      14.1  1,637     0    18,170      40,669
 ``hold-closure``, top, final           routing    +15.3  0      14.2  1,383     0    18,170      40,466
 ``clean-signoff``, partition           sign-off   +31.8  0      10.5  27        0    17,608      67,792
+``clean-signoff``, top                 sign-off   +37.5  0      11.9  1,383     0    18,170      40,466
+``clean-signoff``, ECO partition       sign-off   +31.8  0      10.5  \-        0    17,610      67,813
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built

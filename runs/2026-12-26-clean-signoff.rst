@@ -1,0 +1,104 @@
+Clean build and sign-off of both revisions
+==========================================
+
+The layouts of the hold work were built again from a clean checkout into an
+empty build folder, with ``THREADS=4`` and ``ROUTE_THREADS=8``, and signed
+off level by level, the base revision first and then the ECO revision built
+on it.
+
+Attempts
+--------
+
+The first clean run, on commit c9364e8, stopped at the partition's design
+check::
+
+  FAIL  design       13 of 14 items passed, 24 s
+          fail bench/runs: 14 runs (at most 12)
+
+Two directed runs had joined the twelve. They were joined into one run
+(``separating``), and ``reset_core`` and ``reset_host`` into another
+(``reset_core_host``), with every case's records kept.
+
+The second, on commit 71a6a33, gave the partition SIGNOFF PASS (28
+checks), but the
+top's flow read -222.8 ps of setup at SS after the tree. ``make signoff``
+had run both levels in one make, which looked for the partition's views
+when it read the top's rules, before the partition had written them, so the
+top was synthesized against the partition's stand-in. ``make signoff`` now
+runs each step in a make of its own (commit 3b1dcd5). The build folder was
+kept, the checkout moved to 3b1dcd5, which changes nothing that the
+partition's layout or sign-off reads, and the top was built and signed off
+there; its synthesis then read the partition's views::
+
+  SYN_LIBS='... build/rimd_corr/views/rimd_corr_ss.lib'
+
+That top's whole run failed the port skew of the stream interface (53.4 ps
+against 37.0 ps at SS, 13 of 792 port registers, see the hold record), and
+the next, on commit 21488d1, the shift-mode hold of one scan input
+(-6.4 ps). Each was fixed in the top's flow (commits 21488d1 and 5bc9b95),
+the top was built again in the same folder, and the third whole run of the
+top passed. The partition's files did not change after 71a6a33.
+
+Base revision
+-------------
+
+==========================  =====================  =====================
+figure                      ``rimd_corr``          ``rimd_top``
+                            (71a6a33)              (5bc9b95)
+==========================  =====================  =====================
+verdict                     SIGNOFF PASS, 28       SIGNOFF PASS, 29
+                            checks                 checks
+setup at SS                 +31.8 ps               +37.5 ps
+hold at FF, func and shift  +10.5 ps               +11.9 ps
+static IR drop              0.31%                  1.85% VDD, 1.46% VSS
+clock skew                  27.9 ps                60.1 ps
+mutants, all and control    100%, 100%             100%, 95%
+lines, branches covered     99.4%, 98.9%           99.9%, 99.2%
+gate-level simulation       24 of 24               24 of 24
+DRC, LVS                    pass, pass (7 of 7)    pass, pass (7 of 7)
+run time                    39 minutes             89 minutes
+routed cells                67,792                 40,466
+==========================  =====================  =====================
+
+The project's own checks passed on the same layouts (``make own-checks``,
+08:36 to 08:49): flat timing across the boundary (+25.4 ps setup at SS,
++10.5 ps hold at FF in ``func``, +11.7 ps hold in ``shift``), the scan shift
+through all 12 and 58 chains, the four-state reset check, the floorplan,
+SLVT (6.6% and 5.2% routed), route and partition tap checks, each with its
+bad cases. The top's lvs now passes the well item, since the top places the
+partition's RVT tap cell, and ``signoff/pending`` is empty.
+
+Excerpts: ``runs/signoff/rimd_corr-excerpt.txt`` and
+``rimd_top-excerpt.txt``.
+
+ECO revision
+------------
+
+``make eco`` built the ECO revision in the same folder on the base layouts
+above (runs, ECO build on the routed base layouts). Each ECO level was then
+signed off whole with its own configuration: the same locked limits, a
+``[frozen]`` table started from the base layout that keeps ports, pins, pin
+order, outline and placement, and a goal of at most 300 added and moved
+instances.
+
+==========================  =====================  =====================
+figure                      ``rimd_corr_eco``      ``rimd_top_eco``
+                            (8044344)              (5bc9b95)
+==========================  =====================  =====================
+verdict                     SIGNOFF PASS, 29       not finished
+                            checks
+frozen                      pass: 21 added, none   \-
+                            moved or removed
+setup at SS                 +31.8 ps               \-
+hold at FF, func and shift  +10.5 ps               \-
+static IR drop              0.31%                  \-
+mutants, all and control    100%, 100%             \-
+gate-level simulation       24 of 24               \-
+DRC, LVS                    pass, pass (7 of 7)    \-
+run time                    36 minutes             \-
+==========================  =====================  =====================
+
+Both routed ECO netlists were proved equal to the patched RTL, and the scan
+shift passed through all chains of both ECO levels (``make eco``). Excerpts:
+``runs/signoff/rimd_corr_eco-excerpt.txt`` and
+``rimd_top_eco-excerpt.txt``.
