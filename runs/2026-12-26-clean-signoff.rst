@@ -98,6 +98,14 @@ DRC, LVS                    pass, pass (7 of 7)    \-
 run time                    36 minutes             \-
 ==========================  =====================  =====================
 
+A first whole run of the ECO top ended its power and IR checks in an error
+("there is no file build/eco/rimd_corr/.../6_final.gds"): a ``make
+eco-checks`` started beside it with another ``ROUTE_THREADS`` rebuilt both
+ECO layouts, since that setting enters the ECO layout's stamp. The layouts
+came out the same (the partition's DEF has the same checksum at 4 and 8
+routing threads); they were built again with the run's settings and the ECO
+top's whole run started anew, with no make beside it.
+
 Both routed ECO netlists were proved equal to the patched RTL, and the scan
 shift passed through all chains of both ECO levels (``make eco``). Excerpts:
 ``runs/signoff/rimd_corr_eco-excerpt.txt`` and
