@@ -82,11 +82,14 @@ $(1)_ECO_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_ECO_WORK) BUILD=$(ECO) \
 	NUM_CORES=$(ROUTE_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' $(ORFS_TOOL_VARS)
 
+# The routing threads stay out of the stamp: the ECO layouts come out the
+# same at 4 and 8, and a make with another count would write the layout and
+# its GDS again under a sign-off run that reads them.
 $(ECO_STAMPS)/$(1)_layout.hash: $(ECO_STAMPS)/$(1)_synth.hash $$($(1)_ECO_NETLIST) FORCE
 	@$$(STAMP) $$@ $$< $$($(1)_ECO_NETLIST) $$($(1)_NETLIST) $$($(1)_ECO_START) $$($(1)_RESULTS)/6_final.sdc \
 	  $$($(1)_ECO_MACRO_LEFS) $$($(1)_ECO_INPUTS) $$($(1)_STAGE_FILES) $$($(1)_SDC) \
 	  flow/eco/eco_cones.py flow/eco/eco_layout.tcl \
-	  flow/common/stage_report.tcl --text "$(ROUTE_THREADS) $(ECO_LIMIT)"
+	  flow/common/stage_report.tcl --text "$(ECO_LIMIT)"
 
 $(ECO)/$(1)/layout.done: $(ECO_STAMPS)/$(1)_layout.hash
 	@rm -rf $$($(1)_ECO_WORK) && mkdir -p $$($(1)_ECO_RESULTS)
