@@ -85,26 +85,38 @@ instances.
 figure                      ``rimd_corr_eco``      ``rimd_top_eco``
                             (8044344)              (5bc9b95)
 ==========================  =====================  =====================
-verdict                     SIGNOFF PASS, 29       not finished
-                            checks
-frozen                      pass: 21 added, none   \-
-                            moved or removed
-setup at SS                 +31.8 ps               \-
-hold at FF, func and shift  +10.5 ps               \-
-static IR drop              0.31%                  \-
-mutants, all and control    100%, 100%             \-
-gate-level simulation       24 of 24               \-
-DRC, LVS                    pass, pass (7 of 7)    \-
-run time                    36 minutes             \-
+verdict                     SIGNOFF PASS, 29       SIGNOFF FAIL, 29
+                            checks                 checks passed, levels
+                                                   failed
+frozen                      pass: 21 added, none   pass: 25 added, none
+                            moved or removed       moved, 13 removed
+setup at SS                 +31.8 ps               +37.5 ps
+hold at FF, func and shift  +10.5 ps               +11.9 ps
+static IR drop              0.31%                  not judged (see below)
+mutants, all and control    100%, 100%             100%, 95%
+gate-level simulation       24 of 24               24 of 24
+DRC, LVS                    pass, pass (7 of 7)    pass, pass (7 of 7)
+run time                    36 minutes             41 minutes (-j 8)
 ==========================  =====================  =====================
 
 A first whole run of the ECO top ended its power and IR checks in an error
 ("there is no file build/eco/rimd_corr/.../6_final.gds"): a ``make
 eco-checks`` started beside it with another ``ROUTE_THREADS`` rebuilt both
-ECO layouts, since that setting enters the ECO layout's stamp. The layouts
+ECO layouts, since that setting entered the ECO layout's stamp. The layouts
 came out the same (the partition's DEF has the same checksum at 4 and 8
 routing threads); they were built again with the run's settings and the ECO
-top's whole run started anew, with no make beside it.
+top's whole run started anew, with no make beside it. That run failed one
+check::
+
+  FAIL  levels       0 of 1 items passed, 0 s
+          fail rimd_corr: no run of its own has judged this GDS; see 'signoff help levels'
+
+The ECO partition's whole run had judged the GDS files of the first ECO
+build, and the rebuilds wrote new files of the same layout. The top's power
+(81.9 mW) and IR drop (1.68% on VDD) of that run leave the partitions out,
+so they stand for nothing. The thread count has left the ECO layout's stamp
+(commit 33b2b9d). The ECO partition's and then the ECO top's whole runs are
+to be repeated with nothing rebuilding between them.
 
 Both routed ECO netlists were proved equal to the patched RTL, and the scan
 shift passed through all chains of both ECO levels (``make eco``). Excerpts:

@@ -78,6 +78,7 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``clean-signoff``, partition           sign-off   +31.8  0      10.5  27        0    17,608      67,792
 ``clean-signoff``, top                 sign-off   +37.5  0      11.9  1,383     0    18,170      40,466
 ``clean-signoff``, ECO partition       sign-off   +31.8  0      10.5  \-        0    17,610      67,813
+``clean-signoff``, ECO top             sign-off   +37.5  0      11.9  \-        0    18,170      40,478
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built

@@ -47,3 +47,21 @@ rimd_top,symbol_cycles,41518.8
 rimd_top,synth_cells,28166
 rimd_top,timed_endpoints,55920
 rimd_top,wire_length_um,742606
+rimd_top_eco,bench_antenna_symbol_cycles,216
+rimd_top_eco,bench_cycles,67901
+rimd_top_eco,bench_window_close_cycles,2995
+rimd_top_eco,cell_area_um2,6572.61
+rimd_top_eco,core_area_um2,61488.2
+rimd_top_eco,die_area_um2,199270
+rimd_top_eco,eco_instances,25
+rimd_top_eco,excepted_endpoints,560
+rimd_top_eco,exceptions,20
+rimd_top_eco,hold_slack_ns,0.011884
+rimd_top_eco,max_delays_ns,10.7407
+rimd_top_eco,period_ns,0.7407
+rimd_top_eco,power_mw,81.8661
+rimd_top_eco,setup_slack_ns,0.037469
+rimd_top_eco,symbol_cycles,41518.8
+rimd_top_eco,synth_cells,28176
+rimd_top_eco,timed_endpoints,55920
+rimd_top_eco,wire_length_um,742666
