@@ -579,7 +579,7 @@ $(1)_HANDOFF_SDC := $$(HANDOFF_CONSTRAINTS_$(HANDOFF_REVISION))/$(1)
 $(1)_HANDOFF_ORFS = $$($(1)_VIEW_ORFS) NUM_CORES=1 WORK_HOME=$(ROOT)/$$($(1)_HANDOFF_WORK) \
 	RESULTS_DIR=$$($(1)_HANDOFF_SOURCE) VIEW_DIR=$(ROOT)/$$($(1)_HANDOFF) \
 	VIEW_SDC=$(ROOT)/$$($(1)_HANDOFF_WORK)/$(1).views.sdc HANDOFF_REVISION=$(HANDOFF_REVISION)
-$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .v .lef \
+$(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .v .lef .scandef .stil \
 	$$(foreach corner,$(HANDOFF_CORNERS),_$$(corner).lib _$$(corner).spef \
 	$$(foreach mode,$(HANDOFF_MODES),_$$(mode)_$$(corner).sdc)))
 $(1)_HANDOFF_CHECKS := $$($(1)_HANDOFF_WORK)/views.pass $$($(1)_HANDOFF_WORK)/gds.pass \
@@ -592,6 +592,10 @@ $$($(1)_HANDOFF)/$(1).gds: $$($(1)_HANDOFF_SOURCE)/6_final.gds
 $$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF_SOURCE)/6_final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+$$($(1)_HANDOFF)/$(1).scandef $$($(1)_HANDOFF)/$(1).stil &: $$($(1)_HANDOFF)/$(1).v $$(HANDOFF_SCAN_NEEDS_$(1)) \
+	scripts/scan_handoff.py
+	$$(call scan_handoff,$(1),$$<,$$($(1)_HANDOFF)/$(1))
 
 $$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF_SOURCE)/6_final.odb $$(call $(1)_HANDOFF_NEEDS,ss)
 	@mkdir -p $$(@D)
@@ -654,6 +658,15 @@ handoff_check = ( env HANDOFF_LIBS='$(call handoff_libs,$(1),$(2))' HANDOFF_NETL
 	sta -no_init -no_splash -exit flow/common/handoff_check.tcl > $(4) 2>&1 \
 	|| { status=$$?; grep -v '^Warning 1212' $(4) | tail -20; exit $$status; }; grep '^handoff check' $(4) )
 
+# $(call scan_handoff,level,netlist,output stem)
+# The scan files are traced in the hand-off netlist, and at the top in the
+# partition's hand-off netlist of the same revision as well.
+scan_handoff = $(PYTHON) scripts/scan_handoff.py $(2) --top $(1) --scandef $(3).scandef --stil $(3).stil \
+	$(HANDOFF_SCAN_$(1))
+HANDOFF_SCAN_rimd_corr := --reset rst_n
+HANDOFF_SCAN_rimd_top := --reset rst_n --reset hresetn --partition $(HANDOFF_DIR)/rimd_corr/rimd_corr.v
+HANDOFF_SCAN_NEEDS_rimd_top := $(HANDOFF_DIR)/rimd_corr/rimd_corr.v
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call HANDOFF_CORNER_RULES,$(level),$(corner)))))
@@ -668,10 +681,28 @@ handoff-files: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES) $($(l
 
 # an SDC with names that match nothing, one that sources the sign-off
 # helper, and one that is missing, each against the partition at SS, and a
-# budget that the generator cannot turn into a number
+# budget that the generator cannot turn into a number; for the scan files,
+# copies of the partition's netlist with a chain cut, a flip-flop taken out
+# of its chain and two chains crossed, a truncated netlist and a missing one
 HANDOFF_BAD := tests/cases/handoff
+HANDOFF_SCAN_BAD := $(BUILD)/checks/handoff_scan
 check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/rimd_corr_ss.spef
-	@mkdir -p $(BUILD)/checks
+	@mkdir -p $(BUILD)/checks $(HANDOFF_SCAN_BAD)
+	@rm -f $(HANDOFF_SCAN_BAD)/*.scandef $(HANDOFF_SCAN_BAD)/*.stil
+	$(PYTHON) tests/scan/corrupt_netlist.py $(rimd_corr_HANDOFF)/rimd_corr.v $(HANDOFF_SCAN_BAD)/cut.v --cut 5000
+	$(PYTHON) tests/scan/corrupt_netlist.py $(rimd_corr_HANDOFF)/rimd_corr.v $(HANDOFF_SCAN_BAD)/bypass.v --bypass 7000
+	$(PYTHON) tests/scan/corrupt_netlist.py $(rimd_corr_HANDOFF)/rimd_corr.v $(HANDOFF_SCAN_BAD)/swap.v --swap 100 9000
+	@$(call expect_exit,1,$(call scan_handoff,rimd_corr,$(HANDOFF_SCAN_BAD)/cut.v,\
+	  $(HANDOFF_SCAN_BAD)/cut),handoff_scan_cut_chain)
+	@$(call expect_exit,1,$(call scan_handoff,rimd_corr,$(HANDOFF_SCAN_BAD)/bypass.v,\
+	  $(HANDOFF_SCAN_BAD)/bypass),handoff_scan_flop_off_chain)
+	@$(call expect_exit,1,$(call scan_handoff,rimd_corr,$(HANDOFF_SCAN_BAD)/swap.v,\
+	  $(HANDOFF_SCAN_BAD)/swap),handoff_scan_crossed_chains)
+	@$(call expect_exit,2,$(call scan_handoff,rimd_corr,$(HANDOFF_BAD)/scan_truncated.v,\
+	  $(HANDOFF_SCAN_BAD)/truncated),handoff_scan_truncated_netlist)
+	@$(call expect_exit,2,$(call scan_handoff,rimd_corr,$(HANDOFF_SCAN_BAD)/absent.v,\
+	  $(HANDOFF_SCAN_BAD)/absent),handoff_scan_missing_netlist)
+	@test "$$(find $(HANDOFF_SCAN_BAD) -name '*.scandef*' -o -name '*.stil*' | wc -l)" -eq 0
 	@$(call expect_exit,2,$(call handoff_sdc,rimd_corr,ss,$(HANDOFF_BAD)/variable_budget.sdc,\
 	  $(BUILD)/checks/handoff_variable_budget.sdc,selftest_variable_budget),handoff_sdc_variable_budget)
 	@test ! -e $(BUILD)/checks/handoff_variable_budget.sdc

@@ -4,7 +4,9 @@ bench's bad cases.
 
 --swap A B exchanges the scan inputs of the A-th and B-th scan flip-flop in
 netlist order, which moves the rest of each chain onto the other. --cut A
-ties the scan input of the A-th one low.
+ties the scan input of the A-th one low. --bypass A takes the A-th one out
+of its chain: its scan input is tied low, and its old output net is joined
+to its old scan input, so the chain runs on without it.
 """
 import argparse
 import re
@@ -12,6 +14,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\d+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", re.M | re.S)
 SCAN_INPUT = re.compile(r"\.SI\(([^()]*)\)")
+SCAN_OUTPUT = re.compile(r"\.QN\(([^()]*)\)")
 
 
 def main():
@@ -21,6 +24,7 @@ def main():
     fault = parser.add_mutually_exclusive_group(required=True)
     fault.add_argument("--swap", type=int, nargs=2, metavar=("A", "B"))
     fault.add_argument("--cut", type=int, metavar="A")
+    fault.add_argument("--bypass", type=int, metavar="A")
     args = parser.parse_args()
 
     try:
@@ -29,7 +33,7 @@ def main():
     except OSError as error:
         sys.exit(f"corrupt netlist: cannot read {args.netlist}: {error.strerror}")
     flops = list(SCAN_FLOP.finditer(text))
-    chosen = args.swap if args.swap else [args.cut]
+    chosen = args.swap or [args.cut if args.bypass is None else args.bypass]
     if not flops or max(chosen) >= len(flops):
         sys.exit(f"corrupt netlist: {len(flops)} scan flops, index {max(chosen)} asked for")
 
@@ -45,6 +49,14 @@ def main():
     pieces = sorted(zip(targets, replacements), key=lambda pair: pair[0].start(), reverse=True)
     for match, net in pieces:
         body = SCAN_INPUT.sub(f".SI({net})", match.group(2), count=1)
+        if args.bypass is not None:
+            output = SCAN_OUTPUT.search(body)
+            if not output:
+                sys.exit(f"corrupt netlist: {match.group(1)} has no QN")
+            body = SCAN_OUTPUT.sub(".QN(bypassed_qn)", body, count=1)
+            end = text.rindex("endmodule")
+            text = f"{text[:end]}assign {output.group(1).strip()} = {nets[0].strip()};\n{text[end:]}"
+            print(f"corrupt netlist: {output.group(1).strip()} joined to {nets[0].strip()}")
         start, end = match.span(2)
         text = text[:start] + body + text[end:]
         print(f"corrupt netlist: {match.group(1)} takes SI from {net}")
