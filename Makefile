@@ -594,8 +594,10 @@ $$($(1)_HANDOFF)/$(1).v: $$($(1)_HANDOFF_SOURCE)/6_final.v
 	cp $$< $$@
 
 $$($(1)_HANDOFF)/$(1).scandef $$($(1)_HANDOFF)/$(1).stil &: $$($(1)_HANDOFF)/$(1).v $$(HANDOFF_SCAN_NEEDS_$(1)) \
-	scripts/scan_handoff.py
-	$$(call scan_handoff,$(1),$$<,$$($(1)_HANDOFF)/$(1))
+	scripts/scan_handoff.py scripts/scan_lengths.py
+	@mkdir -p $$($(1)_HANDOFF_WORK)
+	$(PYTHON) scripts/scan_lengths.py $$($(1)_HANDOFF_WORK)/lengths.hex $$(call handoff_lengths_$(1))
+	$$(call scan_handoff,$(1),$$<,$$($(1)_HANDOFF)/$(1)) --lengths $$($(1)_HANDOFF_WORK)/lengths.hex
 
 $$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF_SOURCE)/6_final.odb $$(call $(1)_HANDOFF_NEEDS,ss)
 	@mkdir -p $$(@D)
@@ -667,6 +669,16 @@ HANDOFF_SCAN_rimd_corr := --reset rst_n
 HANDOFF_SCAN_rimd_top := --reset rst_n --reset hresetn --partition $(HANDOFF_DIR)/rimd_corr/rimd_corr.v
 HANDOFF_SCAN_NEEDS_rimd_top := $(HANDOFF_DIR)/rimd_corr/rimd_corr.v
 
+# chain lengths that the stitch step of the revision reported, against
+# which the traced chains are compared
+handoff_stitch_base = $(call scan_stitch_log,$(1))
+handoff_stitch_eco = $(BUILD)/eco/$(1)/scan_stitch.log
+handoff_lengths_rimd_corr = --chains 12 --stitch $(call handoff_stitch_$(HANDOFF_REVISION),rimd_corr) \
+	--netlist $(rimd_corr_HANDOFF)/rimd_corr.v
+handoff_lengths_rimd_top = --chains 58 --stitch $(call handoff_stitch_$(HANDOFF_REVISION),rimd_top) \
+	--netlist $(rimd_top_HANDOFF)/rimd_top.v --partitions 4 \
+	--partition-stitch $(call handoff_stitch_$(HANDOFF_REVISION),rimd_corr) --partition-netlist $(rimd_corr_HANDOFF)/rimd_corr.v
+
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
 	$(eval $(call HANDOFF_CORNER_RULES,$(level),$(corner)))))
@@ -683,7 +695,8 @@ handoff-files: $(foreach level,$(HANDOFF_LEVELS),$($(level)_HANDOFF_FILES) $($(l
 # helper, and one that is missing, each against the partition at SS, and a
 # budget that the generator cannot turn into a number; for the scan files,
 # copies of the partition's netlist with a chain cut, a flip-flop taken out
-# of its chain and two chains crossed, a truncated netlist and a missing one
+# of its chain and two chains crossed, a truncated netlist and a missing one,
+# and stitch lengths with one chain a flip-flop short
 HANDOFF_BAD := tests/cases/handoff
 HANDOFF_SCAN_BAD := $(BUILD)/checks/handoff_scan
 check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/rimd_corr_ss.spef
@@ -702,6 +715,8 @@ check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/ri
 	  $(HANDOFF_SCAN_BAD)/truncated),handoff_scan_truncated_netlist)
 	@$(call expect_exit,2,$(call scan_handoff,rimd_corr,$(HANDOFF_SCAN_BAD)/absent.v,\
 	  $(HANDOFF_SCAN_BAD)/absent),handoff_scan_missing_netlist)
+	@$(call expect_exit,1,$(call scan_handoff,rimd_corr,$(rimd_corr_HANDOFF)/rimd_corr.v,\
+	  $(HANDOFF_SCAN_BAD)/lengths) --lengths $(HANDOFF_BAD)/scan_lengths_short.hex,handoff_scan_stitch_lengths)
 	@test "$$(find $(HANDOFF_SCAN_BAD) -name '*.scandef*' -o -name '*.stil*' | wc -l)" -eq 0
 	@$(call expect_exit,2,$(call handoff_sdc,rimd_corr,ss,$(HANDOFF_BAD)/variable_budget.sdc,\
 	  $(BUILD)/checks/handoff_variable_budget.sdc,selftest_variable_budget),handoff_sdc_variable_budget)

@@ -533,6 +533,23 @@ def read_level(path, partition_path, top, scan_enable):
     return netlist, Level(netlist, scan_enable)
 
 
+def compare_lengths(path, level):
+    try:
+        with open(path) as handle:
+            rows = [line.strip() for line in handle if line.strip()]
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}", 2)
+    try:
+        stitched = [int(row, 16) for row in rows]
+    except ValueError:
+        raise Failure(f"cannot parse the chain lengths in {path}", 2)
+    if len(stitched) != len(level.chains):
+        raise Failure(f"{path} gives {len(stitched)} chains, the netlist has {len(level.chains)}")
+    for chain, count in zip(level.chains, stitched):
+        if chain.length != count:
+            raise Failure(f"chain {chain.index} traced with {chain.length} flops, the stitch step gave {count}")
+
+
 def def_name(name):
     return re.sub(r"([\[\]/\\])", r"\\\1", name)
 
@@ -673,10 +690,13 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--reset", action="append", default=[], help="active-low reset, held high in test")
+    parser.add_argument("--lengths", help="chain lengths of the stitch step, one hex line a chain")
     args = parser.parse_args()
 
     try:
         netlist, level = read_level(args.netlist, args.partition, args.top, args.scan_enable)
+        if args.lengths:
+            compare_lengths(args.lengths, level)
         write_scandef(args.scandef, netlist.module, level)
         write_stil(args.stil, netlist.module, level, args)
     except Failure as failure:
