@@ -83,42 +83,58 @@ instances.
 
 ==========================  =====================  =====================
 figure                      ``rimd_corr_eco``      ``rimd_top_eco``
-                            (8044344)              (5bc9b95)
 ==========================  =====================  =====================
-verdict                     SIGNOFF PASS, 29       SIGNOFF FAIL, 29
-                            checks                 checks passed, levels
-                                                   failed
+verdict                     SIGNOFF PASS, 29       SIGNOFF PASS, 30
+                            checks                 checks
 frozen                      pass: 21 added, none   pass: 25 added, none
                             moved or removed       moved, 13 removed
 setup at SS                 +31.8 ps               +37.5 ps
 hold at FF, func and shift  +10.5 ps               +11.9 ps
-static IR drop              0.31%                  not judged (see below)
+static IR drop              0.31%                  1.85% VDD, 1.46% VSS
+power (TT, workload)        106.1 mW               506.4 mW, partitions
+                                                   included
 mutants, all and control    100%, 100%             100%, 95%
 gate-level simulation       24 of 24               24 of 24
 DRC, LVS                    pass, pass (7 of 7)    pass, pass (7 of 7)
-run time                    36 minutes             41 minutes (-j 8)
+run time (-j 8)             22 minutes             66 minutes
 ==========================  =====================  =====================
+
+The figures are those of the last pair of runs, on commit 6469c85, which
+``make signoff-eco THREADS=8 SIGNOFF_ARGS=--record`` started one after the
+other, with no other make in the folder until both had ended. Two earlier
+attempts at the ECO top did not count.
 
 A first whole run of the ECO top ended its power and IR checks in an error
 ("there is no file build/eco/rimd_corr/.../6_final.gds"): a ``make
 eco-checks`` started beside it with another ``ROUTE_THREADS`` rebuilt both
 ECO layouts, since that setting entered the ECO layout's stamp. The layouts
 came out the same (the partition's DEF has the same checksum at 4 and 8
-routing threads); they were built again with the run's settings and the ECO
+routing threads). They were built again with the run's settings and the ECO
 top's whole run started anew, with no make beside it. That run failed one
 check::
 
   FAIL  levels       0 of 1 items passed, 0 s
           fail rimd_corr: no run of its own has judged this GDS; see 'signoff help levels'
 
-The ECO partition's whole run had judged the GDS files of the first ECO
-build, and the rebuilds wrote new files of the same layout. The top's power
-(81.9 mW) and IR drop (1.68% on VDD) of that run leave the partitions out,
-so they stand for nothing. The thread count has left the ECO layout's stamp
-(commit 33b2b9d). The ECO partition's and then the ECO top's whole runs are
-to be repeated with nothing rebuilding between them.
+The ECO partition's whole run (commit 8044344, SIGNOFF PASS) had judged the
+GDS files of the first ECO build, and the rebuilds wrote new files of the
+same layout. That top run's power (81.9 mW) and IR drop (1.68% on VDD) left
+the partitions out. The thread count then left the ECO layout's stamp
+(commit 33b2b9d), and on 6469c85 ``make eco-layout-rimd_corr``,
+``eco-views-corr`` and ``eco-layout-rimd_top`` wrote both ECO layouts and the
+partition's views once more, since their stamp had changed. They hold the
+same added, moved and removed instances as before, and the routed netlists
+are the same byte for byte. The ECO partition's and the ECO top's whole runs
+followed on those files, and the top's ``levels`` check passed with the
+partition's run::
+
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS rimd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Both routed ECO netlists were proved equal to the patched RTL, and the scan
-shift passed through all chains of both ECO levels (``make eco``). Excerpts:
+shift passed through all chains of both ECO levels (``make eco``). After the
+last pair of runs, ``make eco-checks`` passed on the same layouts: both
+equivalence proofs, the scan shift through all 12 and 58 chains, the ECO
+bench, the cross runs and the bad cases. Excerpts:
 ``runs/signoff/rimd_corr_eco-excerpt.txt`` and
 ``rimd_top_eco-excerpt.txt``.

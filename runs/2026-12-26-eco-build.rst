@@ -121,7 +121,7 @@ level      added  moved  removed  flow's routed        sign-off
                                   timing (ps)
 =========  =====  =====  =======  ==================  ========================
 partition  21     0      0        +25.3 SS, +9.4 FF   SIGNOFF PASS, 29 checks
-top        25     0      13       +15.3 SS, +14.2 FF  SIGNOFF FAIL on levels
+top        25     0      13       +15.3 SS, +14.2 FF  SIGNOFF PASS, 30 checks
 =========  =====  =====  =======  ==================  ========================
 
 Not checked

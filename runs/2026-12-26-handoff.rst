@@ -99,6 +99,34 @@ budget given as a variable, to the generator           2     the delay uses ``$o
                                                              delay, and no SDC is written
 =====================================================  ====  ============================================
 
+Scan files
+----------
+
+The scan DEF and the STIL protocol were added later and written for both
+revisions of the clean build (``clean-signoff``) on commit 55d4bc0, with
+``make handoff`` and ``make handoff HANDOFF_REVISION=eco`` after the whole
+sign-off runs had ended. Each chain was traced in the hand-off netlist, from
+its ``scan_in`` bit to its ``scan_out`` bit, and compared with the length
+that the revision's stitch step reported.
+
+=========  =============  ======  ==========  ====================  ========
+revision   level          chains  flip-flops  length (flip-flops)   inverted
+=========  =============  ======  ==========  ====================  ========
+base       ``rimd_corr``  12      16,424      1,365 to 1,369        12
+base       ``rimd_top``   58      77,834      260 to 1,369          48
+ECO        ``rimd_corr``  12      16,425      1,365 to 1,370        11
+ECO        ``rimd_top``   58      77,838      260 to 1,370          44
+=========  =============  ======  ==========  ====================  ========
+
+At the top 65,696 of the flip-flops (65,700 in the ECO revision) are in the
+four partitions, and chain 57 alone runs on ``hclk``. The lengths equal the
+stitch step's in every chain. The generator stops with exit 1 on a copy of
+the partition's netlist with a chain cut, with a flip-flop taken out of its
+chain and with two chains crossed, and on stitch lengths with one chain a
+flip-flop short, and with exit 2 on a truncated netlist and a missing one.
+No STIL parser or ATPG tool is installed, so the protocol was not read by
+one.
+
 Partition clock pins
 --------------------
 

@@ -59,7 +59,7 @@ rimd_top_eco,exceptions,20
 rimd_top_eco,hold_slack_ns,0.011884
 rimd_top_eco,max_delays_ns,10.7407
 rimd_top_eco,period_ns,0.7407
-rimd_top_eco,power_mw,81.8661
+rimd_top_eco,power_mw,506.442
 rimd_top_eco,setup_slack_ns,0.037469
 rimd_top_eco,symbol_cycles,41518.8
 rimd_top_eco,synth_cells,28176
