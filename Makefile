@@ -99,7 +99,7 @@ $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS='$$($(1)_DONT_USE)' $(ORFS_TOOL_VARS)
 $(1)_ORFS_ROUTER = $$($(1)_ORFS) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1) hold-report-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1) hold-report-$(1) clock-report-$(1)
 .PHONY: synth-$(2) floorplan-$(2) place-$(2) cts-$(2) route-$(2) views-$(2) equiv-$(2) early-$(2) signoff-$(2)
 
 synth-$(2): synth-$(1)
@@ -202,6 +202,16 @@ $$($(1)_DIR)/hold_classes.rpt: $$($(1)_DIR)/route.done flow/common/hold_report.t
 	  || { tail -5 $$($(1)_DIR)/hold_report.log; exit 1; }
 	@cat $$@
 
+# clock trees of the routed level, one corner a session
+clock-report-$(1): $$($(1)_DIR)/clock/clock_SS.rpt $$($(1)_DIR)/clock/clock_FF.rpt
+
+$$($(1)_DIR)/clock/clock_%.rpt: $$($(1)_DIR)/route.done flow/common/clock_report.tcl
+	@mkdir -p $$(@D)
+	$$($(1)_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$* \
+	  CORNERS=$$(CLOCK_CORNER_$$*) CLOCK_DB=6_final.odb CLOCK_REPORT=$(ROOT)/$$@ \
+	  LEVEL_SDC=$(ROOT)/$$($(1)_SDC) > $$(@D)/clock_$$*.log 2>&1 || { tail -20 $$(@D)/clock_$$*.log; exit 1; }
+	@test -s $$@
+
 # views for the next level up from the routed layout, one corner a session
 # CORNERS is cleared, so that each session loads the one corner that
 # CORNER names.
@@ -267,6 +277,8 @@ signoff-$(1): $$($(1)_DIR)/route.done
 	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 endef
 
+CLOCK_CORNER_SS := slow
+CLOCK_CORNER_FF := fast
 VIEW_CORNER_ss := WC
 VIEW_CORNER_ff := BC
 VIEW_CORNER_tt := TC
