@@ -301,3 +301,113 @@ more finding.
        hold repair. The top's stream inputs remain the largest class.
      - ``make hold-report-LEVEL`` on each routed level, runs
        ``hold-closure``
+
+Clock tree review
+-----------------
+
+The plan's clock trees for release 1.1 were read, with the flow changes that
+go with them, by a reader who had no part in them. The answers below were
+settled before the release's layouts were built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The plan rests on the claim that a gate sized up drives its subtree
+       directly, and no trial showed it. A cluster tree below a gate need
+       not depend on the gate's strength.
+     - high
+     - Trials of the tree step alone on the placed partition separate the
+       two changes: SLVT tree cells alone gave 376 ps of mean register
+       latency, the sized gates alone with LVT cells 438 ps, and both
+       together 309 ps (457 ps before). Both changes are kept, and the
+       trials stand in the run record.
+     - runs ``clock-trees`` (trial table), ``make clock-report-rimd_corr``
+   * - K2
+     - The top's registers sit at the partition pin's arrival plus the
+       partition's insertion delay. With pins at about 230 ps or later, the
+       top cannot reach the planned 500 ps.
+     - medium
+     - The plan gives the top's figure as pin arrival plus insertion delay,
+       measured on the layouts.
+     - ``make clock-report-rimd_top``, sign-off's ``clock_latency_ns``
+   * - K3
+     - Hold is repaired at FF, where SLVT gains less than at SS, and the
+       uncertainty and margins do not scale with latency, so hold cells will
+       not fall by a third.
+     - medium
+     - The hold cells are counted by class on each layout and the aims are
+       checked against those counts, not against the estimate.
+     - ``make hold-report-LEVEL``, runs ``clock-trees``
+   * - K4
+     - The top aligns each partition pin at SS alone and only warns past
+       8 ps, and the cells that feed the pins and the SRAM clock pins stay
+       LVT while the tree moves to SLVT, whose ratio of SS to FF delay is
+       about 5% lower.
+     - high
+     - Every clock cell that the flow adds (partition feeds, delay buffers,
+       SRAM taps) is SLVT. A late partition pin is fed through a chain of
+       its own from up to six levels higher, the clock port's net the last.
+       Both corners are reported, and flat timing across the boundary checks
+       the result at FF.
+     - ``clock_plan.rpt`` of the top, ``make check-flat``, sign-off hold at
+       FF
+   * - K5
+     - ICGx8DC needs 72.7 ps of enable setup at SS against 67.0 ps for the
+       RTL's gate, and a stronger gate at the top once missed the gating
+       setup of ``smp_valid``.
+     - high
+     - The gating checks are part of every setup figure of the flow and of
+       sign-off's slack check; the routed layouts keep positive setup slack
+       with them. ICGx4 (42.9 ps) was tried and gave 340 ps against 309 ps.
+     - sign-off ``slack``, runs ``clock-trees``
+   * - K6
+     - Shallower gated branches can pull port registers away from the mean
+       beyond sign-off's 37 ps, as a trial at the top once did (40 ps).
+     - high
+     - The tree builder's skew limits stay at 30 ps and 60 ps. Port skew is
+       judged by sign-off on each layout.
+     - sign-off ``clocks`` (``port_skew``)
+   * - K7
+     - The flow never looks at the clock-pin slew at TT, where sign-off
+       holds it to 60 ps.
+     - low
+     - Sign-off's clock check reads it on each layout.
+     - sign-off ``clocks``, ``clock_slew_ps``
+   * - K8
+     - SLVT buffers take about 30% more energy per edge, and the sized gates
+       load the clock more, so fewer buffers need not save clock power.
+     - medium
+     - Power is taken from sign-off's figures on the layouts, not from the
+       buffer count.
+     - sign-off ``power`` (``clock_power_mw``)
+   * - K9
+     - The top's stamps held the partition's views by path only, so a
+       partition rebuilt with a new tree would not build the top again
+       against the new insertion delay.
+     - medium
+     - The partition's LEF and timing views enter the top's synthesis stamp
+       by content.
+     - ``flow/rimd_top/rimd_top.mk`` (``rimd_top_VIEW_INPUTS``)
+   * - K10
+     - The SoC's tree, the hand-off views, the recorded sign-off figures and
+       the ECO revision all follow the old insertion delays.
+     - medium
+     - The integration notes give the new insertion delays, the ECO
+       revision is built again on the new layouts, and the sign-off record
+       is written again from the release's run.
+     - ``make handoff``, ``make signoff-eco``, sign-off ``record``
+   * - K11
+     - The testbench counts clock-gate activity through its model of the
+       RTL's gate cell alone, so on the routed netlist with sized gates the
+       idle-gate check is skipped.
+     - low
+     - Listed as a weakness: the bench is locked, and the check runs on the
+       RTL only.
+     - README open items

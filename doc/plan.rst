@@ -190,6 +190,68 @@ wires to the SRAMs. A partition's functional inputs all leave channel
 registers of the top, so their minimum input delay is the 20 ps that such a
 register's clock-to-output at FF exceeds; scan and reset inputs have 0.
 
+Clock trees
+-----------
+
+Release 1.0 reached the partition's registers through 12 or 13 cells (about
+412 ps at SS) and the top's through 14 to 18 (about 730 ps). The depth came
+from the clock gates: each RTL gate is the smallest cell, so the tree
+builder put three to seven levels of its own behind it, and every other
+branch was delayed to match the deepest. Release 1.1 keeps the RTL, the
+outlines and the pins, and builds the trees as follows.
+
+=====================  =====================================  =====================================
+item                   partition                              top
+=====================  =====================================  =====================================
+root                   ``clk`` pin, north edge at x = 49 um   ``clk`` pin, west edge at y = 289 um
+trunk                  tree builder's, M4 and M5              east along the strip, M5 to M7
+rule                   double spacing on the half of the      double spacing on the half of the
+                       levels nearest the root                levels nearest the root
+tree cells             BUFx8 and BUFx12, SLVT                 BUFx8 and BUFx12, SLVT
+clock gates            42, sized to ICGx8DC (SLVT) before     65, sized alike
+                       the tree
+skew limit             30 ps                                  60 ps
+partition pins         \-                                     fed early by the partition's
+                                                              insertion delay, a late pin through
+                                                              a repeater chain of its own
+SRAM clock pins        own SLVT buffer, 45 ps ahead at FF     own SLVT buffer, 70 ps ahead at FF
+input registers        leaves of the registers that capture   as built
+                       ``bc_``, ``ld_``, ``cfg_``, ``part_id``
+                       and ``dr_credit`` one level up
+=====================  =====================================  =====================================
+
+A gate that is sized up drives its subtree's first level directly, and the
+faster cells let the builder reach its slew aim with fewer, larger leaves.
+Neither change alone shortens the tree much. Each gate stays where
+placement put it, beside its enable logic and its registers. Every clock
+cell that the flow adds after the tree is SLVT too, so that the whole tree
+shares one ratio of SS to FF delay. A hand-built tree (root, branches by
+quarters of the core, gates, mids and leaves at a fixed depth) was tried
+first and dropped: unbalanced, it spread the registers' latency over 130 to
+150 ps, and its long upper hops made the latest register no earlier than
+the builder's tree.
+
+The top's registers sit at the partition pins' arrival plus the partition's
+insertion delay, so the top's latency follows the partition's and the
+trunk's. Expected figures at SS: the partition's insertion delay about
+300 ps (412 before) and the top's registers about 520 to 550 ps (730). The
+hold cells that serve ports and scan hops between leaves follow the OCV
+on the latency that the two ends do not share, so they are counted by class
+on each layout (``make hold-report-LEVEL``). The tree's power is read from
+sign-off on the layouts: SLVT cells take more energy per edge than LVT, so
+fewer buffers need not save clock power. The aims are checked by ``make
+clock-report-LEVEL``, the hold report and sign-off's figures.
+
+The strip's cells crowded the horizontal layers between the partitions'
+pins and the SRAMs, and global routing ended with 1,383 overflowed tracks
+before detailed routing. Inside the frozen outline the strip now starts
+4 um above the partitions (2 um before) and the SRAMs stand 10.8 um above
+the strip's edge (8.16 um), so the partitions' pins and the channel
+registers have more room. Global routing keeps 90% of M6 and M7 and 80% of
+M2 to M5 (the platform keeps 75% of every layer), because over the
+partitions and the SRAMs the top routes on M6 and M7 alone; placement still
+sees the platform's share.
+
 Power
 -----
 
