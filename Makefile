@@ -82,6 +82,7 @@ $(1)_VT ?= LVT RVT SLVT
 $(1)_DONT_USE ?= $(FLOW_DONT_USE)
 $(1)_CLOCKS ?= clk
 $(1)_MACROS ?=
+$(1)_VIEW_INPUTS ?=
 $(1)_EQUIV_FILES ?= $$($(1)_FILES)
 $(1)_EQUIV_LIBS ?= $$($(1)_SS_LIBS)
 $(1)_SS_LIBS = $$(call vt_libs,SS,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$$(call macro_lib,$$(macro)))
@@ -90,7 +91,8 @@ $(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc
 $(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl)) flow/common/scan_swap.tcl
 $(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl scan_stitch.tcl clock_plan.tcl)) \
 	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
-$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl)) flow/common/sram_clock.tcl flow/common/scan_order.tcl
+$(1)_CTS_FILES = $$(wildcard $$(addprefix flow/$(1)/,pre_cts.tcl cts.tcl)) flow/common/sram_clock.tcl flow/common/scan_order.tcl \
+	flow/common/clock_gates.tcl flow/common/port_clock.tcl
 $(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_route.tcl)) $$($(1)_ROUTE_REPAIR)
 $(1)_WORK := $(ROOT)/$(BUILD)/$(1)/orfs
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
@@ -115,7 +117,7 @@ signoff-$(2): signoff-$(1)
 # synthesis
 
 $$($(1)_STAMPS)/synth.hash: FORCE
-	@$(STAMP) $$@ $$($(1)_FILES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk \
+	@$(STAMP) $$@ $$($(1)_FILES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk $$($(1)_VIEW_INPUTS) \
 	  --text "$$($(1)_VT) | $$(SYNTH_DONT_USE) | $$($(1)_SS_LIBS)"
 
 $$($(1)_NETLIST): $$($(1)_STAMPS)/synth.hash

@@ -61,10 +61,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export REPAIR_SDC = $(PROJECT_DIR)/constraints/rimd_corr.func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree is built of LVT buffers, which at SS cut its insertion delay and
-# the spread of that delay between the corners. The top drives the clk pin
-# early by the insertion delay at each corner.
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30 -apply_ndr half
+# The tree is built of SLVT buffers, and every clock gate is sized up to the
+# strongest gate (flow/common/clock_gates.tcl), so that a gate drives its
+# registers' subtree without levels of its own (run record clock-trees). The
+# top drives the clk pin early by the insertion delay at each corner.
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_skew 30 -apply_ndr half
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
+# leaves of the registers that capture these inputs move one level up
+# (flow/common/port_clock.tcl)
+export EARLY_INPUTS = bc_* ld_* cfg_* part_id* dr_credit
 export HOLD_SLACK_MARGIN = 10
 # SRAM clocks lead the registers that write them at FF (flow/common/sram_clock.tcl)
 export SRAM_CLOCK_LEAD = 45

@@ -1,5 +1,9 @@
 set block [ord::get_db_block]
 
+# input registers clocked early
+source $::env(PROJECT_DIR)/flow/common/port_clock.tcl
+early_input_leaves $::env(EARLY_INPUTS) 0.5
+
 # register tree leaves
 # Walk from clk through the tree's buffers, and stop at the clock gates, so
 # that only nets of the free-running branch are candidates.
@@ -59,7 +63,7 @@ estimate_parasitics -placement
 # registers to 69 ps at TT, over the 60 ps limit.
 source $::env(PROJECT_DIR)/flow/common/sram_clock.tcl
 set db [ord::get_db]
-set clock_buffer [$db findMaster BUFx12_ASAP7_75t_L]
+set clock_buffer [$db findMaster BUFx12_ASAP7_75t_SL]
 set index 0
 foreach name $::sram_clock_pins {
   set pin [[$block findInst $name] findITerm clk]

@@ -20,3 +20,6 @@ foreach inst [$block getInsts] {
   lappend ::sram_clock_pins [$inst getName]
 }
 puts "sram clocks: [llength $::sram_clock_pins] pins taken off clk"
+
+# clock gates
+source $::env(PROJECT_DIR)/flow/common/clock_gates.tcl

@@ -123,11 +123,9 @@ proc report_clock_plan {} {
 
 # The tree balances each partition pin by the view's insertion delay, but
 # coarsely, and the partition pins stand far from the middle of the tree.
-# A pin that arrives late at SS is fed from higher up the tree: a buffer
-# beside that level's driver takes the long wire, and a second one beside
-# the pin gives it a sharp edge, so that the wire loads none of the tree's
-# own nets. A pin that arrives early gets buffers in front of it, one at a
-# time, until it is within the tolerance of its target.
+# A pin that arrives late at SS is fed from higher up the tree through a
+# chain of its own. A pin that arrives early gets buffers in front of it,
+# one at a time, until it is within the tolerance of its target.
 proc partition_error {index pin} {
   set latency [partition_latency slow [get_property $pin slew_max_rise]]
   return [expr {[clock_arrival $pin slow] + $latency - [channel_arrival $index slow]}]
@@ -145,6 +143,43 @@ proc new_buffer {block master name x y} {
   return $inst
 }
 
+# A chain of repeaters from a level's driver to the pin, at most 100 um
+# apart, so that no wire of the feed is long and the feed loads none of the
+# tree's own nets.
+proc partition_feed {block iterm level from_x from_y pin_x pin_y index} {
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {(abs($pin_x - $from_x) + abs($pin_y - $from_y)) / double($dbu)}]
+  set count [expr {max(2, int(ceil($distance / 100.0)))}]
+  set chain {}
+  set net $level
+  for {set step 0} {$step < $count} {incr step} {
+    set share [expr {$count == 1 ? 1.0 : double($step) / ($count - 1)}]
+    set x [expr {round($from_x + $share * ($pin_x - $from_x))}]
+    set y [expr {round($from_y + $share * ($pin_y - $from_y))}]
+    set master [expr {$step == $count - 1 ? "BUFx8_ASAP7_75t_SL" : "BUFx16f_ASAP7_75t_SL"}]
+    set buffer [new_buffer $block $master "clock_plan_feed_${index}_$step" $x $y]
+    [$buffer findITerm A] connect $net
+    set net [[$buffer findITerm Y] getNet]
+    lappend chain $buffer
+  }
+  $iterm disconnect
+  $iterm connect $net
+  return $chain
+}
+
+proc partition_unfeed {iterm leaf chain} {
+  if {![llength $chain]} {
+    return
+  }
+  $iterm disconnect
+  $iterm connect $leaf
+  foreach inst $chain {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 proc adjust_partition_clocks {{tolerance 8.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -155,35 +190,27 @@ proc adjust_partition_clocks {{tolerance 8.0}} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set pin_y [expr {$pin_y + 3 * $dbu}]
 
-    # Up to four levels are tried. The first that brings the pin within
-    # the tolerance or earlier is kept, or else the one nearest its target.
+    # Up to six levels are tried, the clock port's net the last. The first
+    # that brings the pin within the tolerance or earlier is kept, or else
+    # the one nearest its target.
     set leaf [$iterm getNet]
     set level $leaf
     set best [list 0 [partition_error $index $pin] {}]
-    set tap ""
+    set chain {}
     set moved 0
-    while {[lindex $best 1] > $tolerance && $moved < 4} {
+    while {[lindex $best 1] > $tolerance && $moved < 6} {
       set driver [$level getFirstOutput]
       if {$driver eq "NULL"} {
         break
       }
       set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
         break
       }
       set level [$input getNet]
       lassign [[$driver getInst] getLocation] driver_x driver_y
-      if {$tap eq ""} {
-        set tap [new_buffer $block BUFx12_ASAP7_75t_L "clock_plan_tap_$index" $driver_x $driver_y]
-        set drive [new_buffer $block BUFx4_ASAP7_75t_L "clock_plan_drive_$index" $pin_x $pin_y]
-        [$drive findITerm A] connect [[$tap findITerm Y] getNet]
-        $iterm disconnect
-        $iterm connect [[$drive findITerm Y] getNet]
-      } else {
-        [$tap findITerm A] disconnect
-        $tap setLocation $driver_x $driver_y
-      }
-      [$tap findITerm A] connect $level
+      partition_unfeed $iterm $leaf $chain
+      set chain [partition_feed $block $iterm $level $driver_x $driver_y $pin_x $pin_y $index]
       estimate_parasitics -placement
       incr moved
       set error [partition_error $index $pin]
@@ -192,20 +219,10 @@ proc adjust_partition_clocks {{tolerance 8.0}} {
       }
     }
     lassign $best moved error choice
-    if {$tap ne "" && $moved == 0} {
-      $iterm disconnect
-      $iterm connect $leaf
-      foreach inst [list $tap $drive] {
-        set net [[$inst findITerm Y] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-      }
-      estimate_parasitics -placement
-    } elseif {$tap ne ""} {
+    partition_unfeed $iterm $leaf $chain
+    if {$moved > 0} {
       lassign $choice level driver_x driver_y
-      [$tap findITerm A] disconnect
-      [$tap findITerm A] connect $level
-      $tap setLocation $driver_x $driver_y
+      partition_feed $block $iterm $level $driver_x $driver_y $pin_x $pin_y $index
       # a leaf buffer left without loads goes
       if {[llength [$leaf getITerms]] == 1 && [llength [$leaf getBTerms]] == 0} {
         set leaf_driver [$leaf getFirstOutput]
@@ -214,12 +231,12 @@ proc adjust_partition_clocks {{tolerance 8.0}} {
         }
         odb::dbNet_destroy $leaf
       }
-      estimate_parasitics -placement
     }
+    estimate_parasitics -placement
 
     set added 0
     while {[partition_error $index $pin] < -$tolerance && $added < 40} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin \
         -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
         -buffer_name clock_plan_delay -net_name clock_plan_delay
       estimate_parasitics -placement

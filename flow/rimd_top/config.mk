@@ -43,6 +43,8 @@ export ADDITIONAL_GDS = $(RIMD_BUILD)/rimd_corr/orfs/results/asap7/rimd_corr/bas
 # the strip of 97.92 um (84 um SRAMs, an 8.16 um channel-register band under
 # them and room for the stream registers above) and 1.08 um of margin. The
 # width is twice the height, and at least the row with 4 um either side.
+# The outline is frozen; inside it the strip now starts STRIP_GAP above the
+# partitions, with its SRAMs SRAM_BAND above the strip's edge.
 RIMD_CORR_SIZE := $(shell awk '/^ *SIZE/ {print $$2, $$4; exit}' $(RIMD_CORR_LEF) 2>/dev/null)
 RIMD_TOP_OUTLINE := $(shell echo $(RIMD_CORR_SIZE) | awk '{ \
 	height = 2.16 + $$2 + 2.0 + 97.92 + 1.08; \
@@ -53,6 +55,11 @@ export DIE_AREA = 0 0 $(RIMD_TOP_OUTLINE)
 export CORE_AREA = 1.08 1.08 $(shell echo $(RIMD_TOP_OUTLINE) | awk '{printf "%.3f %.3f", $$1 - 1.08, $$2 - 1.08}')
 export POST_FLOORPLAN_TCL = $(RIMD_ROOT)/flow/common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(RIMD_TOP_FLOW)/floorplan.tcl
+# The partitions' pins and the channel registers below the SRAMs crowded
+# the horizontal layers in 2 um of gap and an 8.16 um band; 4 um and
+# 10.8 um cut global routing's overflow by two thirds.
+export SRAM_BAND = 10.8
+export STRIP_GAP = 4.0
 export IO_CONSTRAINTS = $(RIMD_TOP_FLOW)/pins.tcl
 export PDN_TCL = $(RIMD_TOP_FLOW)/pdn.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -99,13 +106,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RIMD_TOP_MEMORY_LIBS) $(RIMD_CORR
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RIMD_TOP_MEMORY_LIBS) $(RIMD_CORR_FAST_LIB)
 
 # clock tree
-# The tree is built of LVT buffers, with its trunks on M5 to M7. The SRAM
-# clock pins are taken off before the tree and joined to its register
-# leaves after it.
+# The tree is built of SLVT buffers, with its trunks on M5 to M7, and every
+# clock gate is sized up to the strongest gate. The SRAM clock pins are
+# taken off before the tree and joined to its register leaves after it.
 export PRE_CTS_TCL = $(RIMD_TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(RIMD_TOP_FLOW)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 60 -apply_ndr half
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -max_skew 60 -apply_ndr half
+export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_SL
 # Hold is repaired to 10 ps behind the tree. Global routing mends only what
 # misses, since its wire estimate moves the clock arrivals by up to 40 ps
 # either way from the routed ones, and the last repair after detailed
@@ -120,6 +128,7 @@ export SRAM_CLOCK_LEAD = 70
 export MIN_CLK_ROUTING_LAYER = M5
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(RIMD_TOP_FLOW)/global_route.tcl
 # After detailed routing, hold is repaired once more against the reference
 # register that sign-off picks on the routed tree (tools/route_repair.tcl).
 export OR_SEED = 1

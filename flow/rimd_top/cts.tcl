@@ -64,8 +64,8 @@ estimate_parasitics -placement
 source $::env(RIMD_ROOT)/flow/common/sram_clock.tcl
 set leaves [dict create clk [register_leaves $block clk] hclk [register_leaves $block hclk]]
 set index 0
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sram_trunks [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin_name clock

@@ -41,7 +41,9 @@ foreach entry $partitions {
   place [lindex $entry 1] $x $row_y R0
   incr index
 }
-set strip_y [expr {$row_y + $partition_height + 2.0}]
+# The gap above the partitions holds no rows, and gives the wires into the
+# partitions' pins room to turn.
+set strip_y [expr {$row_y + $partition_height + $::env(STRIP_GAP)}]
 puts [format "partitions: %.2f x %.2f um, channels %.3f um, row %.2f um from x %.3f, strip from y %.2f" \
   $partition_width $partition_height $channel $row_width $row_x $strip_y]
 
@@ -60,7 +62,10 @@ set pair_channel 20.0
 set centre_gap 64.0
 set group_width [expr {4 * $buffer_width + 2 * $pair_channel + $centre_gap}]
 set group_x [expr {$die_width / 2 - $group_width / 2}]
-set buffer_y [expr {0.048 * round(($strip_y + 8.16) / 0.048)}]
+# The band under the SRAMs holds the channel registers and every wire that
+# runs east and west below the SRAMs' M1 to M4 obstruction.
+set band ${::env(SRAM_BAND)}
+set buffer_y [expr {0.048 * round(($strip_y + $band) / 0.048)}]
 foreach entry $buffers {
   lassign $entry name inst
   if {![regexp {g_half\W*(\d)\W.*g_macro\W*(\d)} $name -> half slice]} {

@@ -30,3 +30,6 @@ puts "sram clocks: [llength $::sram_clock_pins] pins taken off the clock nets"
 
 # Trunks are estimated on the layers that they will be routed on.
 set_routing_layers -clock M5-M7 -signal M2-M7
+
+# clock gates
+source $::env(RIMD_ROOT)/flow/common/clock_gates.tcl

@@ -17,6 +17,11 @@ $(rimd_top_STANDIN)/rimd_corr.lef $(rimd_top_STANDIN)/rimd_corr_ss.lib &: flow/r
 
 $(BUILD)/rimd_top/stamps/synth.hash $(BUILD)/rimd_top/synth/rimd_top.v: rimd_top_SS_LIBS += $(rimd_top_CORR_LIB)
 
+# The partition's views enter the top's stamp by content, so that a partition
+# rebuilt with another tree builds the top again against its new insertion
+# delay.
+rimd_top_VIEW_INPUTS = $(wildcard $(addprefix $(BUILD)/rimd_corr/views/rimd_corr,.lef _ss.lib _ff.lib _tt.lib))
+
 # The stand-in is a prerequisite only while the partition has no views, so
 # that an edit of the partition's settings does not synthesize the top again.
 $(BUILD)/rimd_top/synth/rimd_top.v: $(if $(wildcard $(BUILD)/rimd_corr/views/rimd_corr_ss.lib),,\
