@@ -374,7 +374,26 @@ endif
 own-checks: check-selftest check-xcheck check-xcheck-selftest check-floorplan check-slvt \
 	$(addprefix check-route-,$(LEVELS)) check-scan-corr check-scan-top check-scan-selftest \
 	check-flat check-flat-selftest \
-	check-partition-taps check-partition-taps-selftest
+	check-partition-taps check-partition-taps-selftest check-aims check-aims-selftest
+
+# release aims without a sign-off figure: hold cells, routed cells of all
+# levels and the top's global-route overflow
+AIM_MACROS := fakeram7_256x32 fakeram_256x128 fakeram7_256x256 fakeregfile_64x64 rimd_corr
+check_aims_cmd = $(PYTHON) scripts/check_aims.py --partition $(1) --top $(2) $(addprefix --macro ,$(AIM_MACROS))
+AIM_CASES := tests/cases/aims
+.PHONY: check-aims check-aims-selftest
+check-aims: $(BUILD)/rimd_corr/hold_classes.rpt $(BUILD)/rimd_top/hold_classes.rpt
+	$(call check_aims_cmd,$(addprefix $(BUILD)/rimd_corr/,hold_classes.rpt grt_summary.rpt final.def),\
+	  $(addprefix $(BUILD)/rimd_top/,hold_classes.rpt grt_summary.rpt final.def)) --pending signoff/pending
+
+check-aims-selftest:
+	@mkdir -p $(BUILD)/checks
+	@$(call expect_exit,1,$(call check_aims_cmd,$(addprefix $(AIM_CASES)/,hold_many.rpt grt_clean.rpt small.def),\
+	  $(addprefix $(AIM_CASES)/,hold_few.rpt grt_clean.rpt small.def)),aims_bad_case)
+	@$(call expect_exit,2,$(call check_aims_cmd,$(addprefix $(AIM_CASES)/,hold_few.rpt grt_clean.rpt truncated.def),\
+	  $(addprefix $(AIM_CASES)/,hold_few.rpt grt_clean.rpt small.def)),aims_truncated_input)
+	@$(call expect_exit,2,$(call check_aims_cmd,$(addprefix $(AIM_CASES)/,missing.rpt grt_clean.rpt small.def),\
+	  $(addprefix $(AIM_CASES)/,hold_few.rpt grt_clean.rpt small.def)),aims_missing_input)
 
 # The merged GDS must hold every tap of the routed partition, where the
 # partition's own layout put it.
