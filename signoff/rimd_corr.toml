@@ -64,3 +64,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 mode = "func"
 workload = "test=workload"
+
+# release 1.1: the tree's latency at least 20% below release 1.0's
+# 0.4045 ns at SS
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.3236

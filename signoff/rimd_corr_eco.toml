@@ -75,3 +75,9 @@ reason = "the ECO revision is built on the signed-off partition: its ports, pin 
 figure = "eco_instances"
 value = "cells_added + cells_moved"
 max = 300
+
+# release 1.1: the tree's latency at least 20% below release 1.0's
+# 0.4045 ns at SS
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.3236

@@ -272,3 +272,21 @@ sources.VSS = [
   ["M9", 443.58, 276.8], ["M9", 443.58, 282.8], ["M9", 443.58, 288.8], ["M9", 533.58, 276.8], ["M9", 533.58, 282.8], ["M9", 533.58, 288.8],
   ["M9", 538.58, 276.8], ["M9", 538.58, 282.8], ["M9", 538.58, 288.8], ["M9", 543.58, 276.8], ["M9", 543.58, 282.8], ["M9", 543.58, 288.8],
 ]
+
+# release 1.1: static IR drop no higher than release 1.0's 1.85% (aim
+# 1.75%)
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.85
+
+# release 1.1 aims that the layout misses after three attempts each (run
+# record clock-trees): register latency 25% below release 1.0's 0.6597 ns
+# (0.4948 ns) and power 5% below its 506.4 mW (481.1 mW). The bounds hold
+# release 1.0's figures, so that neither can grow back.
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.6597
+
+[[goal]]
+figure = "power_mw"
+max = 506.4
