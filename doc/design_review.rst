@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements, and its ECO revision
-once more, by readers who had no part in it. Each finding below was shown
-with a concrete failing case. The table gives the case, its severity, the
-change to the plan and the testbench run or layout run that covers it.
+The plan was reviewed twice against the requirements, its ECO revision once
+more and its clock trees of release 1.1 once, by readers who had no part in
+it. Each finding below was shown with a concrete failing case. The table
+gives the case, its severity, the change to the plan and the testbench run
+or layout run that covers it.
 Testbench runs are named as in the test plan (tb/README.rst); layout runs are
 recorded in runs/.
 
