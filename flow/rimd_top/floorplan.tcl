@@ -86,7 +86,7 @@ puts "symbol buffer: x $group_x to [expr {$group_x + $group_width}], y $buffer_y
 # At the west end beside the AHB pins, mirrored so that its pins face the host.
 set regfiles [instances_of fakeregfile_64x64]
 foreach entry $regfiles {
-  set regfile_y [expr {0.048 * round(($strip_y + 40.0) / 0.048)}]
+  set regfile_y [expr {0.048 * round(($strip_y + $::env(REGFILE_RISE)) / 0.048)}]
   place [lindex $entry 1] 12.0 $regfile_y MY
 }
 
