@@ -79,6 +79,14 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``clean-signoff``, top                 sign-off   +37.5  0      11.9  1,383     0    18,170      40,466
 ``clean-signoff``, ECO partition       sign-off   +31.8  0      10.5  \-        0    17,610      67,813
 ``clean-signoff``, ECO top             sign-off   +37.5  0      11.9  \-        0    18,170      40,478
+``clock-trees``, partition, SLVT tree  routing    +18.0  0      10.0  18        0    17,581      \-
+``clock-trees``, partition, final      routing    +27.9  0      10.2  36        0    17,571      67,578
+``clock-trees``, partition, final      sign-off   +32.2  0      10.1  36        0    17,571      67,578
+``clock-trees``, top, SLVT tree        routing    +52.1  0      13.6  1,728     0    \-          \-
+``clock-trees``, top, gap and band     routing    +57.0  0      14.9  381       0    \-          \-
+``clock-trees``, top, 5915474          routing    +36.8  0      14.3  3         0    18,047      38,959
+``clock-trees``, top, final            routing    +43.7  0      15.3  107       0    18,106      39,736
+``clock-trees``, top, final            sign-off   +45.2  0      13.3  107       0    18,106      39,736
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built

@@ -2,18 +2,18 @@ name,figure,value
 rimd_corr,bench_antenna_symbol_cycles,216
 rimd_corr,bench_cycles,67901
 rimd_corr,bench_window_close_cycles,2995
-rimd_corr,cell_area_um2,11869.5
+rimd_corr,cell_area_um2,11832.2
 rimd_corr,core_area_um2,30587.4
 rimd_corr,die_area_um2,31440
 rimd_corr,excepted_endpoints,0
 rimd_corr,exceptions,4
-rimd_corr,hold_slack_ns,0.010452
+rimd_corr,hold_slack_ns,0.010133
 rimd_corr,period_ns,0.7407
-rimd_corr,power_mw,106.139
-rimd_corr,setup_slack_ns,0.031777
+rimd_corr,power_mw,106
+rimd_corr,setup_slack_ns,0.03223
 rimd_corr,synth_cells,59747
 rimd_corr,timed_endpoints,64878
-rimd_corr,wire_length_um,507980
+rimd_corr,wire_length_um,509274
 rimd_corr_eco,bench_antenna_symbol_cycles,216
 rimd_corr_eco,bench_cycles,67901
 rimd_corr_eco,bench_window_close_cycles,2995
@@ -33,20 +33,20 @@ rimd_corr_eco,wire_length_um,508397
 rimd_top,bench_antenna_symbol_cycles,216
 rimd_top,bench_cycles,67901
 rimd_top,bench_window_close_cycles,2995
-rimd_top,cell_area_um2,6571.02
-rimd_top,core_area_um2,61488.2
+rimd_top,cell_area_um2,6510.58
+rimd_top,core_area_um2,60299.2
 rimd_top,die_area_um2,199270
 rimd_top,excepted_endpoints,560
 rimd_top,exceptions,20
-rimd_top,hold_slack_ns,0.011884
+rimd_top,hold_slack_ns,0.01329
 rimd_top,max_delays_ns,10.7407
 rimd_top,period_ns,0.7407
-rimd_top,power_mw,506.422
-rimd_top,setup_slack_ns,0.037469
+rimd_top,power_mw,506.181
+rimd_top,setup_slack_ns,0.045168
 rimd_top,symbol_cycles,41518.8
-rimd_top,synth_cells,28166
+rimd_top,synth_cells,28147
 rimd_top,timed_endpoints,55920
-rimd_top,wire_length_um,742606
+rimd_top,wire_length_um,697642
 rimd_top_eco,bench_antenna_symbol_cycles,216
 rimd_top_eco,bench_cycles,67901
 rimd_top_eco,bench_window_close_cycles,2995
