@@ -223,3 +223,25 @@ at the partition pins' arrival, about 258 ps, plus the partition's
 insertion delay, and the pins lie up to 530 um from the clock port. A tree
 of BUFx12, BUFx16f and BUFx24 was no earlier (526.7 ps against 524.8 ps
 at the tree step), nor were the repeater chains to the pins.
+
+ECO revision
+------------
+
+``make eco`` built the ECO layouts by the same scripts on the release 1.1
+base layouts: 21 instances added to the partition and 24 to the top, none
+moved, and 13 removed at the top (release 1.0: 21 and 25). Both routed ECO
+netlists were proved equivalent to the patched RTL, every chain of both
+levels shifted through, and ``make eco-checks`` (ECO bench, cross runs and
+bad cases) passed. The ECO partition's whole sign-off gave SIGNOFF PASS with
+29 checks (+32.2 ps setup, +10.1 ps hold, 277.6 ps latency, 106.01 mW). The
+ECO top's whole sign-off was not run on these layouts.
+
+Not done here
+-------------
+
+No single ``make signoff`` from a clean checkout has run on the release 1.1
+inputs; the four verdicts above come from one build folder, in the order
+partition, top, own checks, ECO layouts and checks, hand-off, ECO partition.
+The top layouts' figures other than the final one's come from the flow's
+own timer, and their hold cells from ``make hold-report-rimd_top``; only the
+final layouts were read by sign-off.

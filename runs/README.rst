@@ -87,6 +87,7 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``clock-trees``, top, 5915474          routing    +36.8  0      14.3  3         0    18,047      38,959
 ``clock-trees``, top, final            routing    +43.7  0      15.3  107       0    18,106      39,736
 ``clock-trees``, top, final            sign-off   +45.2  0      13.3  107       0    18,106      39,736
+``clock-trees``, ECO partition         sign-off   +32.2  0      10.1  \-        0    17,573      67,599
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built

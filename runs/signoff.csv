@@ -17,19 +17,19 @@ rimd_corr,wire_length_um,509274
 rimd_corr_eco,bench_antenna_symbol_cycles,216
 rimd_corr_eco,bench_cycles,67901
 rimd_corr_eco,bench_window_close_cycles,2995
-rimd_corr_eco,cell_area_um2,11871.5
+rimd_corr_eco,cell_area_um2,11834.1
 rimd_corr_eco,core_area_um2,30587.4
 rimd_corr_eco,die_area_um2,31440
 rimd_corr_eco,eco_instances,21
 rimd_corr_eco,excepted_endpoints,0
 rimd_corr_eco,exceptions,4
-rimd_corr_eco,hold_slack_ns,0.010452
+rimd_corr_eco,hold_slack_ns,0.010133
 rimd_corr_eco,period_ns,0.7407
-rimd_corr_eco,power_mw,106.144
-rimd_corr_eco,setup_slack_ns,0.031777
+rimd_corr_eco,power_mw,106.006
+rimd_corr_eco,setup_slack_ns,0.03223
 rimd_corr_eco,synth_cells,59913
 rimd_corr_eco,timed_endpoints,64882
-rimd_corr_eco,wire_length_um,508397
+rimd_corr_eco,wire_length_um,509717
 rimd_top,bench_antenna_symbol_cycles,216
 rimd_top,bench_cycles,67901
 rimd_top,bench_window_close_cycles,2995
