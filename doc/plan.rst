@@ -251,6 +251,9 @@ registers have more room. Global routing keeps 90% of M6 and M7 and 80% of
 M2 to M5 (the platform keeps 75% of every layer), because over the
 partitions and the SRAMs the top routes on M6 and M7 alone; placement still
 sees the platform's share.
+The register file, farthest from the bumps, stands 32 um above the strip's
+edge (40 um before), 6 um nearer the bump row below it, which keeps the
+top's IR drop on VDD at 1.80%.
 
 Power
 -----
