@@ -239,9 +239,12 @@ ECO top's whole sign-off was not run on these layouts.
 Not done here
 -------------
 
-No single ``make signoff`` from a clean checkout has run on the release 1.1
-inputs; the four verdicts above come from one build folder, in the order
-partition, top, own checks, ECO layouts and checks, hand-off, ECO partition.
+The verdicts above come from one build folder, in the order partition,
+top, own checks, ECO layouts and checks, hand-off, ECO partition. One
+``make signoff`` from a clean checkout followed on commit 080150b (run
+record ``release-signoff``): it built the same layouts and gave the same
+figures, and its ECO top failed the ``frozen`` check on the removed cells'
+release 1.0 names.
 The top layouts' figures other than the final one's come from the flow's
 own timer, and their hold cells from ``make hold-report-rimd_top``; only the
 final layouts were read by sign-off.

@@ -88,6 +88,10 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``clock-trees``, top, final            routing    +43.7  0      15.3  107       0    18,106      39,736
 ``clock-trees``, top, final            sign-off   +45.2  0      13.3  107       0    18,106      39,736
 ``clock-trees``, ECO partition         sign-off   +32.2  0      10.1  \-        0    17,573      67,599
+``release-signoff``, partition         sign-off   +32.2  0      10.1  36        0    17,571      67,578
+``release-signoff``, top               sign-off   +45.2  0      13.3  107       0    18,106      39,736
+``release-signoff``, ECO partition     sign-off   +32.2  0      10.1  \-        0    17,573      67,599
+``release-signoff``, ECO top, 83d4d78  sign-off   +45.2  0      13.3  \-        0    18,106      39,747
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built

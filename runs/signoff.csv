@@ -50,18 +50,18 @@ rimd_top,wire_length_um,697642
 rimd_top_eco,bench_antenna_symbol_cycles,216
 rimd_top_eco,bench_cycles,67901
 rimd_top_eco,bench_window_close_cycles,2995
-rimd_top_eco,cell_area_um2,6572.61
-rimd_top_eco,core_area_um2,61488.2
+rimd_top_eco,cell_area_um2,6512.16
+rimd_top_eco,core_area_um2,60299.2
 rimd_top_eco,die_area_um2,199270
-rimd_top_eco,eco_instances,25
+rimd_top_eco,eco_instances,24
 rimd_top_eco,excepted_endpoints,560
 rimd_top_eco,exceptions,20
-rimd_top_eco,hold_slack_ns,0.011884
+rimd_top_eco,hold_slack_ns,0.01329
 rimd_top_eco,max_delays_ns,10.7407
 rimd_top_eco,period_ns,0.7407
-rimd_top_eco,power_mw,506.442
-rimd_top_eco,setup_slack_ns,0.037469
+rimd_top_eco,power_mw,506.204
+rimd_top_eco,setup_slack_ns,0.045168
 rimd_top_eco,symbol_cycles,41518.8
-rimd_top_eco,synth_cells,28176
+rimd_top_eco,synth_cells,28151
 rimd_top_eco,timed_endpoints,55920
-rimd_top_eco,wire_length_um,742666
+rimd_top_eco,wire_length_um,697689
