@@ -133,7 +133,14 @@ ECO instances               24 added, 0 moved, 13 removed
 DRC, router violations      0, 0
 ==========================  ================
 
-ECO_CHECKS
+After it, with the checkout at 080150b so that no stamp of the build
+changed, ``make eco-checks`` passed in the same folder from 06:04 to 06:07:
+both routed ECO netlists EQUIVALENT to the patched RTL, the scan shift
+through all 12 and 58 chains of the ECO levels, every ECO bench run, every
+cross run failing on the other revision's records as it must, and the
+three bad cases failing as expected. ``make handoff`` and ``make handoff
+HANDOFF_REVISION=eco`` then wrote the views of both revisions from these
+layouts and passed their read checks and bad cases (06:07 to 06:13).
 
 Excerpts of the four passing runs are in ``runs/signoff/``.
 
