@@ -429,6 +429,7 @@ ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEV
 ci-eco: $(addprefix ci-,$(LEVELS))
 	$(MAKE) --no-print-directory eco-bench eco-cross
 	$(MAKE) --no-print-directory eco-equiv
+	$(MAKE) --no-print-directory check-frozen-eco check-frozen-selftest
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/signoff/$*.ci --only lock,design,bench,mutants,coverage
@@ -766,7 +767,7 @@ check-handoff-selftest: $(rimd_corr_HANDOFF)/rimd_corr.v $(rimd_corr_HANDOFF)/ri
 
 # the ECO revision's own checks beside its two sign-off runs
 .PHONY: eco-checks
-eco-checks: eco-equiv eco-scan eco-bench eco-cross check-eco-selftest
+eco-checks: eco-equiv eco-scan eco-bench eco-cross check-eco-selftest check-frozen-eco check-frozen-selftest
 
 # ECO revision tests on the patched copy
 include eco/bench.mk

@@ -206,9 +206,29 @@ eco-scan: check-scan-eco-corr check-scan-eco-top
 
 # whole sign-off of both ECO layouts, the partition first, since the top's
 # levels check reads the partition's report
-signoff-eco: eco-layout
+signoff-eco: eco-layout check-frozen-eco
 	signoff run signoff/rimd_corr_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_corr $(SIGNOFF_ARGS)
 	signoff run signoff/rimd_top_eco.toml -j $(THREADS) --out $(ECO)/signoff/rimd_top $(SIGNOFF_ARGS)
+
+# the frozen exceptions of each ECO sign-off configuration name exactly the
+# cells that its ECO layout removed or moved, read before the sign-off runs
+# (a rebuilt base layout names its cells anew)
+.PHONY: check-frozen-eco check-frozen-selftest
+check-frozen-eco: $(foreach level,$(ECO_LEVELS),$(ECO)/$(level)/layout.done)
+	$(foreach level,$(ECO_LEVELS),$(PYTHON) scripts/check_frozen_except.py \
+	  signoff/$(level)_eco.toml $(ECO)/$(level)/eco_instances.rpt &&) true
+
+FROZEN_CASES := tests/cases/frozen
+frozen_cmd = $(PYTHON) scripts/check_frozen_except.py $(FROZEN_CASES)/$(1) $(FROZEN_CASES)/$(2)
+check-frozen-selftest:
+	@mkdir -p $(BUILD)/checks
+	$(call frozen_cmd,match.toml,eco_instances.rpt)
+	@$(call expect_exit,1,$(call frozen_cmd,stale.toml,eco_instances.rpt),frozen_stale)
+	@$(call expect_exit,1,$(call frozen_cmd,extra.toml,eco_instances.rpt),frozen_extra)
+	@$(call expect_exit,2,$(call frozen_cmd,no_frozen.toml,eco_instances.rpt),frozen_no_table)
+	@$(call expect_exit,2,$(call frozen_cmd,match.toml,short.rpt),frozen_short_report)
+	@$(call expect_exit,2,$(call frozen_cmd,match.toml,garbled.rpt),frozen_garbled_report)
+	@$(call expect_exit,2,$(call frozen_cmd,match.toml,absent.rpt),frozen_missing_report)
 
 # Bad cases: the comparison stops on two equal netlists and on a change over
 # its limit, and the proof fails for the base's routed partition against the
