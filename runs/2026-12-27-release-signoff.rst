@@ -142,14 +142,15 @@ three bad cases failing as expected. ``make handoff`` and ``make handoff
 HANDOFF_REVISION=eco`` then wrote the views of both revisions from these
 layouts and passed their read checks and bad cases (06:07 to 06:13).
 
-Excerpts of the four passing runs are in ``runs/signoff/``.
+The excerpts in ``runs/signoff/`` came from these four passing runs until
+the run record ``single-signoff`` replaced them with those of its own run.
 
 Not done here
 -------------
 
-No single ``make signoff`` has yet run on commit 83d4d78 from a clean
-checkout: the four passing verdicts of release 1.1 come from one clean
-build, three of them within the make of 080150b and the ECO top's in a run
-of its own on 83d4d78. The two commits differ only in the ECO top's
-frozen exception list. No project check compares that list with the
-ECO's instance report before sign-off.
+No single ``make signoff`` ran on commit 83d4d78: the four passing verdicts
+above come from one clean build, three of them within the make of 080150b
+and the ECO top's in a run of its own on 83d4d78. One ``make signoff`` of
+commit cf0fdfd, which holds 83d4d78's build inputs and adds a check of the
+frozen exceptions against the ECO's instance report, followed and gave all
+four verdicts (run record ``single-signoff``).

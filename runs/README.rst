@@ -92,6 +92,10 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``release-signoff``, top               sign-off   +45.2  0      13.3  107       0    18,106      39,736
 ``release-signoff``, ECO partition     sign-off   +32.2  0      10.1  \-        0    17,573      67,599
 ``release-signoff``, ECO top, 83d4d78  sign-off   +45.2  0      13.3  \-        0    18,106      39,747
+``single-signoff``, partition          sign-off   +32.2  0      10.1  36        0    17,571      67,578
+``single-signoff``, top                sign-off   +45.2  0      13.3  107       0    18,106      39,736
+``single-signoff``, ECO partition      sign-off   +32.2  0      10.1  \-        0    17,573      67,599
+``single-signoff``, ECO top            sign-off   +45.2  0      13.3  \-        0    18,106      39,747
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 From the clock tree on, setup is read at SS and hold at FF with the built
