@@ -5,7 +5,11 @@ SHELL := bash
 MAKEFLAGS += --no-builtin-rules
 
 ROOT := $(CURDIR)
-BUILD := build
+# A speed grade (GRADE=f145) builds the same levels from the same RTL into a
+# build folder of its own, with its own SDC, flow settings and sign-off
+# configurations (flow/grade/grade.mk). Without GRADE, the 1.35 GHz block.
+GRADE ?=
+BUILD := build$(if $(GRADE),/$(GRADE))
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 PYTHON ?= python3
@@ -59,6 +63,9 @@ LEVELS := rimd_corr
 rimd_corr_MACROS := fakeram7_256x32 fakeram_256x128
 rimd_corr_DONT_USE := $(FLOW_DONT_USE_DELAY)
 -include flow/rimd_top/rimd_top.mk
+ifneq ($(GRADE),)
+include flow/grade/grade.mk
+endif
 
 # lint of every level's RTL
 
@@ -76,7 +83,9 @@ define LEVEL_RULES
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
 $(1)_FILES = $$(call json_files,designs/$(1).json)
-$(1)_SDC := constraints/$(1).func.sdc
+$(1)_SDC ?= constraints/$(1).func.sdc
+$(1)_CONFIG ?= flow/$(1)/config.mk
+$(1)_SIGNOFF ?= signoff/$(1).toml
 $(1)_SHIFT_SDC := constraints/$(1).shift.sdc
 $(1)_VT ?= LVT RVT SLVT
 $(1)_DONT_USE ?= $(FLOW_DONT_USE)
@@ -87,7 +96,7 @@ $(1)_EQUIV_FILES ?= $$($(1)_FILES)
 $(1)_EQUIV_LIBS ?= $$($(1)_SS_LIBS)
 $(1)_SS_LIBS = $$(call vt_libs,SS,$$($(1)_VT)) $$(foreach macro,$$($(1)_MACROS),$$(call macro_lib,$$(macro)))
 $(1)_NETLIST := $(BUILD)/$(1)/synth/$(1).v
-$(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc.tcl
+$(1)_STAGE_FILES = flow/$(1)/config.mk flow/common/asap7.mk flow/common/asap7_rc.tcl $$($(1)_GRADE_FILES)
 $(1)_FLOORPLAN_FILES = $$(wildcard $$(addprefix flow/$(1)/,pins.tcl floorplan.tcl tapcell.tcl pdn.tcl post_pdn.tcl)) flow/common/scan_swap.tcl
 $(1)_PLACE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_place.tcl detail_place.tcl scan_stitch.tcl clock_plan.tcl)) \
 	flow/common/scan_stitch.tcl flow/common/placed_report.tcl
@@ -97,8 +106,8 @@ $(1)_ROUTE_FILES = $$(wildcard $$(addprefix flow/$(1)/,global_route.tcl detail_r
 $(1)_WORK := $(ROOT)/$(BUILD)/$(1)/orfs
 $(1)_RESULTS := $$($(1)_WORK)/results/asap7/$(1)/base
 $(1)_ORFS = $$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$$($(1)_WORK) \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS='$$($(1)_DONT_USE)' $(ORFS_TOOL_VARS)
+	DESIGN_CONFIG=$(ROOT)/$$($(1)_CONFIG) WORK_HOME=$$($(1)_WORK) \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS='$$($(1)_DONT_USE)' $(ORFS_TOOL_VARS) $$($(1)_ORFS_VARS)
 $(1)_ORFS_ROUTER = $$($(1)_ORFS) NUM_CORES=$(ROUTE_THREADS)
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) views-$(1) equiv-$(1) early-$(1) signoff-$(1) hold-report-$(1) clock-report-$(1)
@@ -273,10 +282,10 @@ $$($(1)_DIR)/equiv/placed.pass: $$($(1)_DIR)/placed.def
 # sign-off before routing, and whole
 
 early-$(1): $$($(1)_DIR)/placed.def
-	signoff run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1).early --early $$($(1)_DIR)/placed.def
+	signoff run $$($(1)_SIGNOFF) -j $(THREADS) --out $(BUILD)/signoff/$(1).early --early $$($(1)_DIR)/placed.def
 
 signoff-$(1): $$($(1)_DIR)/route.done
-	signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
+	signoff run $$($(1)_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 endef
 
 CLOCK_CORNER_SS := slow
@@ -361,13 +370,27 @@ synth floorplan place cts route views equiv early:
 # Each step is a make of its own: the top's synthesis and flow settings look
 # for the partition's views when make reads them, and a single make would
 # have read them before the views existed, and taken the stand-in.
+# A speed grade has no ECO revision, and its own checks are those of
+# grade-checks (flow/grade/grade.mk).
+ifeq ($(GRADE),)
 signoff:
 	$(MAKE) --no-print-directory signoff-rimd_corr views-rimd_corr
 	$(MAKE) --no-print-directory signoff-rimd_top
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory signoff-eco
 	$(MAKE) --no-print-directory eco-checks
+else
+signoff:
+	$(MAKE) --no-print-directory signoff-rimd_corr views-rimd_corr
+	$(MAKE) --no-print-directory signoff-rimd_top
+	$(MAKE) --no-print-directory grade-checks
 endif
+endif
+
+# the 1.45 GHz grade at both levels, with its own checks
+.PHONY: signoff-f145
+signoff-f145:
+	$(MAKE) --no-print-directory GRADE=f145 signoff
 
 # the project's own checks beside the sign-off command
 .PHONY: own-checks
@@ -484,6 +507,9 @@ $(foreach level,rimd_top rimd_corr,$(eval $(call FLAT_COPY,$(level))))
 
 FLAT_INPUTS := $(foreach level,rimd_top rimd_corr,$(FLAT_DIR)/inputs/$(level).v $(FLAT_DIR)/inputs/$(level).spef)
 
+# each level's SDC of a mode: its functional SDC is the grade's own
+flat_sdc = $(if $(filter func,$(2)),$($(1)_SDC),constraints/$(1).$(2).sdc)
+
 # $(call flat_cmd,mode,corner,output folder,extra variables)
 # any failure of the session is exit 2, since it leaves no summary to judge
 flat_cmd = ( mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) FLAT_TOP=rimd_top \
@@ -491,7 +517,7 @@ flat_cmd = ( mkdir -p $(3) && env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) 
 	FLAT_LIBS='$(call vt_libs,$(FLAT_CORNER_$(2)),LVT RVT SLVT) $(FLAT_MEMORIES)' \
 	FLAT_TOP_NETLIST=$(FLAT_DIR)/inputs/rimd_top.v FLAT_TOP_SPEF=$(FLAT_DIR)/inputs/rimd_top.spef \
 	FLAT_PARTITION_NETLIST=$(FLAT_DIR)/inputs/rimd_corr.v FLAT_PARTITION_SPEF=$(FLAT_DIR)/inputs/rimd_corr.spef \
-	FLAT_SDC=constraints/rimd_top.$(1).sdc FLAT_PARTITION_SDC=constraints/rimd_corr.$(1).sdc $(4) \
+	FLAT_SDC=$(call flat_sdc,rimd_top,$(1)) FLAT_PARTITION_SDC=$(call flat_sdc,rimd_corr,$(1)) $(4) \
 	sta -no_init -no_splash -threads 2 -exit flow/flat/flat_timing.tcl > $(3)/sta.log 2>&1 \
 	|| { tail -5 $(3)/sta.log; exit 2; } )
 
@@ -587,7 +613,7 @@ check-scan-selftest: $(BUILD)/rimd_corr/route.done $(SCAN_CELLS)
 HANDOFF_REVISION ?= base
 HANDOFF_SOURCE_base_rimd_corr := $(rimd_corr_RESULTS)
 HANDOFF_SOURCE_base_rimd_top := $(rimd_top_RESULTS)
-HANDOFF_CONSTRAINTS_base := constraints
+HANDOFF_CONSTRAINTS_base ?= constraints
 HANDOFF_SOURCE_eco_rimd_corr := $(ROOT)/$(BUILD)/eco/rimd_corr/orfs/results/asap7/rimd_corr/base
 HANDOFF_SOURCE_eco_rimd_top := $(ROOT)/$(BUILD)/eco/rimd_top/orfs/results/asap7/rimd_top/base
 HANDOFF_CONSTRAINTS_eco := constraints
