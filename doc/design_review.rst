@@ -412,3 +412,102 @@ settled before the release's layouts were built.
      - Listed as a weakness: the bench is locked, and the check runs on the
        RTL only.
      - README open items
+
+Speed grade review
+------------------
+
+The plan's speed grade 1.45 GHz, with the grade's build files and the
+measurement of the release 1.1 layouts at 689.6 ps, was read by a reader
+who had no part in them. The answers below were settled before the first
+layout of the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Sign-off runs the bench at the design description's 740.7 ps, while
+       power is read at the SDC's period. The power check fails on the
+       period, and the drop cannot be read without power.
+     - high
+     - The grade's configurations run the workload with
+       ``+period_ns=0.6896``, which the bench reads ahead of the appended
+       period.
+     - ``signoff/rimd_*_f145.toml`` (``[power]``), sign-off ``power``
+   * - G2
+     - The aims stand as sign-off goals, so a layout that meets every
+       requirement but misses an aim by a fraction of a picosecond fails
+       sign-off.
+     - high
+     - The goals stay at the aims. An aim
+       that three attempts miss is bounded at its best figure with an
+       ``aims_f145`` row in the pending list, as release 1.1 did.
+     - the plan (aims and attempts), ``signoff/pending``
+   * - G3
+     - If the drop follows power, the top reaches its 2.0% limit near
+       561 mW, before the aim of 571 mW.
+     - medium
+     - The plan names the drop as the grade's tightest figure. Power and
+       drop are read on the first routed top before its whole sign-off.
+     - sign-off ``ir`` (``--only power,ir`` on the first top)
+   * - G4
+     - Three classes need more than the plan's expected gain to reach
+       +10 ps, and flat timing read 4 ps less than the partition's own
+       sign-off in release 1.1.
+     - medium
+     - Repair aims at 15 ps in the partition and 10 ps at the top
+       (``SETUP_SLACK_MARGIN``). Each attempt is judged on flat timing
+       too, and useful skew on the store and the sum over groups is the
+       next attempt if they stay short.
+     - ``flow/grade/rimd_corr.mk``, ``make GRADE=f145 check-flat``
+   * - G5
+     - Faster cells shorten hold paths too, and release 1.1's hold slack
+       was already near 10 ps, so the hold cell aims are at risk with no
+       means given.
+     - medium
+     - The hold margins and trees stay as they are. Hold cells are counted
+       by class on each layout, and a missed aim is listed with its
+       reason.
+     - ``make GRADE=f145 hold-report-LEVEL``, ``check-grade-aims``
+   * - G6
+     - Synthesis at 689.6 ps and repair add cells against routed-cell aims
+       that equal release 1.1's counts.
+     - medium
+     - Synthesis at 689.6 ps was compared with the release 1.1 netlist:
+       21 ps better on its worst path for 801 more cells (1.3%). It is
+       kept for the timing, and the plan states the risk to the cell aim.
+     - the plan (costs and risks), ``check-grade-aims``
+   * - G7
+     - The stream input's path holds a hold buffer and the register among
+       the cells the plan counts for Vt, and faster cells there reopen hold
+       on inputs that carry most of the top's hold cells.
+     - medium
+     - The plan takes the gain from the AND5 and the rebuffer, and gives
+       hold on the stream inputs as the cost.
+     - the plan (means by class), ``make GRADE=f145 hold-report-rimd_top``
+   * - G8
+     - The budget allows 10 ps of skew after the common path, while the
+       store's and the sample pairs' worst paths lose 22 and 27 ps.
+     - low
+     - The plan gives the measured skew by class and adds the sample pairs
+       to the candidates for useful skew, with the next stage counted.
+     - the plan (budget, means by class)
+   * - G9
+     - The record check has no rows for the grade's configurations, so the
+       first whole sign-off of the grade fails it.
+     - low
+     - The first whole sign-off of each level runs with ``--record``, and
+       its rows are committed.
+     - ``runs/signoff.csv``
+   * - G10
+     - ``check-slvt`` reads the placed layout, but the grade adds most of
+       its SLVT after placement.
+     - low
+     - ``check-slvt-routed`` reads each routed layout as well, in the
+       grade's checks.
+     - ``flow/grade/grade.mk``

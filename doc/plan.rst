@@ -596,3 +596,153 @@ layouts and sign-off of the ECO revision run inside the copy with its own
 build folder. The copy's ``rimd_top`` instantiates the patched
 ``rimd_corr``, and the ECO top is laid out on the ECO partition's views, so
 the top is signed off with the changed partition inside.
+
+Speed grade 1.45 GHz
+--------------------
+
+The SoC's faster bin runs ``clk`` at 1.45 GHz (689.6 ps). The grade is a
+derivative of the base revision, built from the same main: the same RTL,
+outlines, pin positions, port budgets, uncertainty, derates, layer limits,
+SLVT share, modes, scan and clock gating. Its levels are signed off as
+``rimd_corr_f145`` and ``rimd_top_f145`` (module names ``rimd_corr`` and
+``rimd_top``). The 1.35 GHz block stays the product, and the ECO revision
+is not built at this grade.
+
+How the grade is built
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=f145 TARGET`` runs the same level rules into a build folder of
+its own, ``build/f145`` (``flow/grade/grade.mk``), and ``make
+signoff-f145`` builds and signs off both levels and runs the grade's own
+checks. What differs from the 1.35 GHz build:
+
+* Each level's functional SDC is written into the grade's build folder by
+  ``scripts/grade_sdc.py`` from the level's SDC under ``constraints/``, with
+  the ``func`` period of ``clk`` that the grade's sign-off configuration
+  takes from its limits. Nothing else in it changes, and the ``shift``
+  SDC is the level's own, so there is no second copy to keep in step.
+* The stock flow reads ``flow/grade/LEVEL.mk``, which includes the level's
+  settings and names the grade's netlist and SDC; anything the grade sets
+  beyond them stands there with its reason.
+* The top is synthesized and laid out against the grade partition's timing
+  views, and the grade's sign-off configurations read the grade's folder.
+* The 1.35 GHz levels' stage stamps do not see any of these files, so the
+  layouts of release 1.1 are not rebuilt by the grade.
+
+Budget
+~~~~~~
+
+=========================================  ========  =========
+item (ps, SS)                              1.35 GHz  1.45 GHz
+=========================================  ========  =========
+period                                     740.7     689.6
+setup uncertainty                          -25       -25
+clock-to-output (measured 66 to 77)        -75       -75
+setup (measured 23 to 38)                  -30       -30
+derate on the data path                    -28       -28
+skew after the common path (3 to 27)       -10       -10
+logic and wire                             573       522
+=========================================  ========  =========
+
+Measured at the grade's period on the release 1.1 layouts (run record
+``grade-measure``), the worst paths carry 550 to 583 ps of cells and 2 to
+7 ps of wire. The partition misses by up to 23.1 ps on 170 endpoints, all
+flip-flop to flip-flop inside the lanes, the store and the sample pairs;
+the top alone misses on one stream input (10.5 ps), and flat timing shows
+the partitions' 680 endpoints and that input. Wire is under 7 ps on every
+worst path, so the lever is cell delay. The skew left after the common
+path is 3 to 12 ps in the lanes but 22 and 27 ps on the store's and the
+sample pairs' worst paths, nearly their whole deficit.
+
+Means by class
+~~~~~~~~~~~~~~
+
+At SS a NAND2 or NOR2 is about 15 to 20% faster in SLVT than in LVT and 31
+to 39% faster than in RVT (the kit's SS tables at mid slew and load). At
+TT, where sign-off reads power, an SLVT gate leaks about 10 nW against 1
+nW in LVT: the partition's 6.7% SLVT share is worth well under 1 mW, so
+Vt costs almost no power here. The grade's dynamic power follows the
+clock (1.45/1.35), which the aim of 571 mW allows for with 5% to spare.
+
+======================  =========  ============  ========================================  ===================  ===================================
+class (worst path)      failing    worst (ps)    means                                     gain expected (ps)   cost
+======================  =========  ============  ========================================  ===================  ===================================
+lane squarers           50 a part  -23.1         synthesis at 689.6 ps, then the flow's    40 to 70 (12 of 18   leakage under 0.1 mW a partition
+(18 cells: 7 LVT,                                repair at 689.6 ps: Vt (to SLVT) and       cells not SLVT)
+5 RVT, 6 SLVT)                                   sizing
+lane sum over groups    27         -21.0         the same                                  20 to 30 (8 of 23    as above; useful skew on the
+(23 cells: 15 SLVT)                                                                        not SLVT)            ``low_total`` leaves if short
+store read-add-write    38         -22.8         the same; synthesis at the shorter        10 to 20 from Vt     as above; useful skew on
+(22 cells: 17 SLVT)                              period for the subtraction and the         (5 of 22 not SLVT),  ``floor_delta``, ``floor_sum``
+                                                 floor adder                               the rest from        and ``mem_write_data`` leaves if
+                                                                                           synthesis            short, with their next stage's
+                                                                                                                setup and hold counted
+sample fan-out tree     30         -20.6         the same                                  30 to 40 (11 of 20   as above
+(20 cells: 10 LVT)                                                                         not SLVT)
+lane row sums           25         -4.4          the same                                  over 30 (7 of 9      as above
+(9 cells: 7 RVT)                                                                           RVT)
+stream ports (top)      1          -10.5         repair at 689.6 ps on the input's          about 20, from the   hold at FF on the stream inputs,
+(6 cells)                                        path (an AND5 with a 100 ps output        AND5 and the         which hold 2,218 of the top's
+                                                 slew and a rebuffer); budget and pins     rebuffer             hold cells
+                                                 unchanged
+partition pins, SRAM    0          \-            none; at 1.35 GHz the boundary paths had   \-                   \-
+inputs and outputs,                              +99.6 ps (into) and +72.6 ps (out of)
+clock gates, peak list                           flat, about +48 and +21 ps at 689.6 ps
+======================  =========  ============  ========================================  ===================  ===================================
+
+The floorplan, the grids and the trees stay as in release 1.1, since wire
+is under 7 ps on every worst path. Useful skew is held back for the store
+and the sum over groups, the two classes whose paths are already mostly
+SLVT, and for the sample pairs, whose worst path loses 27 ps to skew. It is
+used only if the first layout leaves them short, and its cost is then
+counted on the next stage too (``total`` after ``low_total``, the floor
+sum after ``floor_delta``), with the hold cells by ``make
+hold-report-LEVEL``.
+
+Synthesis reads the grade's SDC, so it maps for 689.6 ps. Its estimate of
+the worst path was 21 ps better than that of the release 1.1 netlist at
+the same period, for 801 more cells (60,558) and 0.3% more area. Repair
+then aims at 15 ps of setup in the partition and 10 ps at the top
+(``flow/grade/LEVEL.mk``), because flat timing read 4 ps less than the
+partition's own sign-off on release 1.1.
+
+Costs and risks
+~~~~~~~~~~~~~~~
+
+* Power: about 506.2 x 1.45/1.35 = 543.7 mW from the clock, plus what
+  sizing adds in capacitance; the aim is 571 mW. Sign-off reads power on
+  the bench's workload at the SDC's period, so the grade's configurations
+  run the workload at 689.6 ps.
+* IR drop scales with the current: about 0.37% in a partition (limit
+  0.5%) and about 1.93% at the top (limit 2.0%). At the top the limit is
+  reached near 561 mW, before the power aim, so it is the tightest figure
+  of the grade. Power and drop are read on the first routed top; if the
+  drop is too high, the straps over the register file and the symbol
+  buffer are the means, inside the frozen outline, with the overflow
+  checked at global route.
+* Hold: faster cells shorten the short paths too, so hold cells can rise
+  above release 1.1's 1,800 and 3,108, which are also the aims. The hold
+  margins and the trees stay as they are, and the cells are counted by
+  class on each layout.
+* Cells: the 801 cells that synthesis adds and the repair at a shorter
+  period put the partition's routed count of 67,578 at risk.
+* The SLVT share stays far under 35%. The project's ``check-slvt`` reads
+  it on the synthesized netlist and the placed layout, and
+  ``check-slvt-routed`` on the routed one, since repair after placement
+  adds SLVT.
+
+Aims and attempts
+~~~~~~~~~~~~~~~~~
+
+The grade must give SIGNOFF PASS at both levels, flat timing met at SS and
+hold at FF in both modes, and scan shift through every chain. Its aims are
++10 ps of setup at SS and of hold at FF at each level and flat, at most
+571 mW, and no more routed and hold cells than release 1.1, level by
+level. The aims that sign-off has a figure for (setup, hold, power) are
+goals in the grade's configurations, and ``make GRADE=f145
+check-grade-aims`` judges flat slack, hold cells and routed cells. An aim
+that three attempts miss keeps its best figure as the bound, with the
+reason in the pending list, as in release 1.1. The first layout changes
+the period and the repair margins alone and is judged at placement and
+global route; later attempts take the measured classes that remain, and
+each is recorded with its paths.

@@ -68,7 +68,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 mode = "func"
-workload = "test=workload"
+# The bench runs at the design description's 740.7 ps unless told, and
+# power is read at the SDC's period, so the workload runs at 689.6 ps.
+workload = "test=workload +period_ns=0.6896"
 
 # the grade's aims: setup slack at SS and hold slack at FF of at least
 # 10 ps in both modes

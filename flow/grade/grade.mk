@@ -83,11 +83,18 @@ $(MEASURE_DIR)/flat/classes.rpt: $(rimd_top_SDC) $(rimd_corr_SDC) flow/grade/mea
 # the grade's own checks: those of the 1.35 GHz block that read the layouts,
 # and the grade's aims
 GRADE_AIMS_ARGS := --hold-aims 1800 3108 --level-cells-aims 67578 39736 --slack-aim 10
-grade-checks: check-selftest check-floorplan check-slvt $(addprefix check-route-,$(LEVELS)) \
+grade-checks: check-selftest check-floorplan check-slvt check-slvt-routed $(addprefix check-route-,$(LEVELS)) \
 	check-scan-corr check-scan-top check-scan-selftest check-flat check-flat-selftest \
 	check-partition-taps check-partition-taps-selftest check-grade-aims grade-selftest
 
-.PHONY: check-grade-aims grade-selftest
+.PHONY: check-grade-aims grade-selftest check-slvt-routed
+
+# the grade's Vt repair runs after placement too, so the routed layout's
+# share is read as well
+check-slvt-routed: $(BUILD)/rimd_corr/route.done $(BUILD)/rimd_top/route.done
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/rimd_corr/final.def
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/rimd_top/final.def
+
 check-grade-aims: $(BUILD)/rimd_corr/hold_classes.rpt $(BUILD)/rimd_top/hold_classes.rpt check-flat
 	$(call check_aims_cmd,$(addprefix $(BUILD)/rimd_corr/,hold_classes.rpt grt_summary.rpt final.def),\
 	  $(addprefix $(BUILD)/rimd_top/,hold_classes.rpt grt_summary.rpt final.def)) $(GRADE_AIMS_ARGS) \

@@ -5,3 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../rimd_top/config.mk
 
 export SDC_FILE = $(RIMD_BUILD)/constraints/rimd_top.func.sdc
 export LEVEL_SDC = $(SDC_FILE)
+
+# repair
+# The stream inputs' paths take their 300 ps port budgets from the registers'
+# mean arrival, and one of them missed by 10.5 ps at 689.6 ps on release
+# 1.1's top, so the tree and global-route repairs aim at the grade's 10 ps.
+export SETUP_SLACK_MARGIN = 10
