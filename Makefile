@@ -84,6 +84,7 @@ $(1)_DIR := $(BUILD)/$(1)
 $(1)_STAMPS := $(BUILD)/$(1)/stamps
 $(1)_FILES = $$(call json_files,designs/$(1).json)
 $(1)_SDC ?= constraints/$(1).func.sdc
+$(1)_SYNTH_SDC ?= $$($(1)_SDC)
 $(1)_CONFIG ?= flow/$(1)/config.mk
 $(1)_SIGNOFF ?= signoff/$(1).toml
 $(1)_SHIFT_SDC := constraints/$(1).shift.sdc
@@ -126,13 +127,13 @@ signoff-$(2): signoff-$(1)
 # synthesis
 
 $$($(1)_STAMPS)/synth.hash: FORCE
-	@$(STAMP) $$@ $$($(1)_FILES) $$($(1)_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk $$($(1)_VIEW_INPUTS) \
+	@$(STAMP) $$@ $$($(1)_FILES) $$($(1)_SYNTH_SDC) tools/synth.tcl tools/tools.mk flow/common/asap7.mk $$($(1)_VIEW_INPUTS) \
 	  --text "$$($(1)_VT) | $$(SYNTH_DONT_USE) | $$($(1)_SS_LIBS)"
 
 $$($(1)_NETLIST): $$($(1)_STAMPS)/synth.hash
 	@mkdir -p $$(@D)/reports
 	@echo "synthesis of $(1)"
-	$$(call synth_cmd,$(1),$$($(1)_FILES),$$($(1)_SDC),$$($(1)_SS_LIBS),$$@,$$(@D)/reports)
+	$$(call synth_cmd,$(1),$$($(1)_FILES),$$($(1)_SYNTH_SDC),$$($(1)_SS_LIBS),$$@,$$(@D)/reports)
 	$$(call counts_cmd,$$@,$(1),$$($(1)_SS_LIBS),$$(@D)/reports/counts.rpt)
 	@grep -i "total\|cells" $$(@D)/reports/counts.rpt | tail -3
 
@@ -444,7 +445,17 @@ $(foreach level,$(LEVELS),$(eval check-route-$(level): $(BUILD)/$(level)/route.d
 # bars. The top needs the routed partition's views.
 .PHONY: ci $(addprefix ci-,$(LEVELS))
 ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS)) \
-	check-scan-corr check-scan-top check-scan-selftest ci-eco
+	check-scan-corr check-scan-top check-scan-selftest ci-eco ci-f145
+
+# the 1.45 GHz grade: its SDC, the bad cases of its scripts, and sign-off's
+# lock and design checks of its configurations. Its RTL and bench are the
+# base revision's, which the levels' CI runs check, and its layouts are
+# left to make signoff-f145.
+.PHONY: ci-f145
+ci-f145:
+	$(MAKE) --no-print-directory GRADE=f145 grade-sdc grade-selftest
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_f145.toml -j $(THREADS) \
+	  --out $(BUILD)/signoff/$(level)_f145.ci --only lock,design &&) true
 
 # the ECO revision: patches, bench and cross runs, and the equivalence proof
 # of both routed ECO netlists

@@ -123,3 +123,13 @@ grade-selftest:
 	  $(GRADE_CASES)/one_path.json --top rimd_top --title case -o $(BUILD)/checks/grade_classes.rpt,grade_classes_count)
 	@$(call expect_exit,2,$(PYTHON) scripts/grade_classes.py $(GRADE_CASES)/one_path.rpt \
 	  $(GRADE_CASES)/truncated.json --top rimd_top --title case -o $(BUILD)/checks/grade_classes.rpt,grade_classes_truncated)
+
+# layout pictures of the grade's routed levels
+.PHONY: grade-images
+grade-images: doc/rimd_corr_$(GRADE).png doc/rimd_top_$(GRADE).png
+
+doc/rimd_corr_$(GRADE).png: $(BUILD)/rimd_corr/rimd_corr.png
+	convert $< -resize 600x -colors 32 $@
+
+doc/rimd_top_$(GRADE).png: $(BUILD)/rimd_top/rimd_top.png
+	convert $< -resize 1200x -colors 64 $@
