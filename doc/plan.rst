@@ -216,8 +216,9 @@ partition pins         \-                                     fed early by the p
                                                               a repeater chain of its own
 SRAM clock pins        own SLVT buffer, 45 ps ahead at FF     own SLVT buffer, 70 ps ahead at FF
 input registers        leaves of the registers that capture   as built
-                       ``bc_``, ``ld_``, ``cfg_``, ``part_id``
-                       and ``dr_credit`` one level up
+                       ``bc_``, ``ld_``, ``cfg_``,
+                       ``part_id`` and ``dr_credit`` one
+                       level up
 =====================  =====================================  =====================================
 
 A gate that is sized up drives its subtree's first level directly, and the
@@ -664,31 +665,58 @@ nW in LVT: the partition's 6.7% SLVT share is worth well under 1 mW, so
 Vt costs almost no power here. The grade's dynamic power follows the
 clock (1.45/1.35), which the aim of 571 mW allows for with 5% to spare.
 
-======================  =========  ============  ========================================  ===================  ===================================
-class (worst path)      failing    worst (ps)    means                                     gain expected (ps)   cost
-======================  =========  ============  ========================================  ===================  ===================================
-lane squarers           50 a part  -23.1         synthesis at 689.6 ps, then the flow's    40 to 70 (12 of 18   leakage under 0.1 mW a partition
-(18 cells: 7 LVT,                                repair at 689.6 ps: Vt (to SLVT) and       cells not SLVT)
-5 RVT, 6 SLVT)                                   sizing
-lane sum over groups    27         -21.0         the same                                  20 to 30 (8 of 23    as above; useful skew on the
-(23 cells: 15 SLVT)                                                                        not SLVT)            ``low_total`` leaves if short
-store read-add-write    38         -22.8         the same; synthesis at the shorter        10 to 20 from Vt     as above; useful skew on
-(22 cells: 17 SLVT)                              period for the subtraction and the         (5 of 22 not SLVT),  ``floor_delta``, ``floor_sum``
-                                                 floor adder                               the rest from        and ``mem_write_data`` leaves if
-                                                                                           synthesis            short, with their next stage's
-                                                                                                                setup and hold counted
-sample fan-out tree     30         -20.6         the same                                  30 to 40 (11 of 20   as above
-(20 cells: 10 LVT)                                                                         not SLVT)
-lane row sums           25         -4.4          the same                                  over 30 (7 of 9      as above
-(9 cells: 7 RVT)                                                                           RVT)
-stream ports (top)      1          -10.5         repair at 689.6 ps on the input's          about 20, from the   hold at FF on the stream inputs,
-(6 cells)                                        path (an AND5 with a 100 ps output        AND5 and the         which hold 2,218 of the top's
-                                                 slew and a rebuffer); budget and pins     rebuffer             hold cells
-                                                 unchanged
-partition pins, SRAM    0          \-            none; at 1.35 GHz the boundary paths had   \-                   \-
-inputs and outputs,                              +99.6 ps (into) and +72.6 ps (out of)
-clock gates, peak list                           flat, about +48 and +21 ps at 689.6 ps
-======================  =========  ============  ========================================  ===================  ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 7 27 18 22
+
+   * - class (worst path)
+     - failing
+     - worst (ps)
+     - means
+     - gain expected (ps)
+     - cost
+   * - lane squarers (18 cells: 7 LVT, 5 RVT, 6 SLVT)
+     - 50 a partition
+     - -23.1
+     - synthesis at 689.6 ps, then the flow's repair at 689.6 ps: Vt (to SLVT) and sizing
+     - 40 to 70 (12 of 18 cells not SLVT)
+     - leakage under 0.1 mW a partition
+   * - lane sum over groups (23 cells: 15 SLVT)
+     - 27
+     - -21.0
+     - the same
+     - 20 to 30 (8 of 23 not SLVT)
+     - as above; useful skew on the ``low_total`` leaves if short
+   * - store read-add-write (22 cells: 17 SLVT)
+     - 38
+     - -22.8
+     - the same; synthesis at the shorter period for the subtraction and the floor adder
+     - 10 to 20 from Vt (5 of 22 not SLVT), the rest from synthesis
+     - as above; useful skew on ``floor_delta``, ``floor_sum`` and ``mem_write_data`` leaves if short, with their next stage's setup and hold counted
+   * - sample fan-out tree (20 cells: 10 LVT)
+     - 30
+     - -20.6
+     - the same
+     - 30 to 40 (11 of 20 not SLVT)
+     - as above
+   * - lane row sums (9 cells: 7 RVT)
+     - 25
+     - -4.4
+     - the same
+     - over 30 (7 of 9 RVT)
+     - as above
+   * - stream ports at the top (6 cells)
+     - 1
+     - -10.5
+     - repair at 689.6 ps on the input's path (an AND5 with a 100 ps output slew and a rebuffer); budget and pins unchanged
+     - about 20, from the AND5 and the rebuffer
+     - hold at FF on the stream inputs, which hold 2,218 of the top's hold cells
+   * - partition pins, SRAM inputs and outputs, clock gates, peak list
+     - 0
+     - \-
+     - none; at 1.35 GHz the boundary paths had +99.6 ps (into) and +72.6 ps (out of) flat, about +48 and +21 ps at 689.6 ps
+     - \-
+     - \-
 
 The floorplan, the grids and the trees stay as in release 1.1, since wire
 is under 7 ps on every worst path. Useful skew is held back for the store
@@ -746,3 +774,10 @@ reason in the pending list, as in release 1.1. The first layout changes
 the period and the repair margins alone and is judged at placement and
 global route; later attempts take the measured classes that remain, and
 each is recorded with its paths.
+
+The first layout met every class of the measurement but left the
+partition's hold 0.13 ps short of the aim, with 554 more hold cells than
+release 1.1, behind a tree two levels deeper. The release layout builds
+the partition's tree with sink clusters of at most 30 um and repairs hold
+to 12 ps, which took the partition to 1,018 hold cells; its routed cells
+stay 591 above release 1.1's (run record ``grade-layout``).

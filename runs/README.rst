@@ -96,10 +96,30 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``single-signoff``, top                sign-off   +45.2  0      13.3  107       0    18,106      39,736
 ``single-signoff``, ECO partition      sign-off   +32.2  0      10.1  \-        0    17,573      67,599
 ``single-signoff``, ECO top            sign-off   +45.2  0      13.3  \-        0    18,106      39,747
+``grade-measure``, partition 689.6 ps  STA        -23.1  -1.3k  \-    \-        \-   17,571      67,578
+``grade-measure``, top 689.6 ps        STA        -10.5  -11    \-    \-        \-   18,106      39,736
+``grade-measure``, flat 689.6 ps       STA        -23.1  -5.1k  \-    \-        \-   \-          \-
+``grade-layout``, partition, first     placement  +15.6  0      -1.4  \-        \-   17,400      \-
+``grade-layout``, partition, first     CTS        +15.2  0      9.6   \-        \-   17,545      \-
+``grade-layout``, partition, first     GRT        +21.8  0      10.2  40        \-   17,632      \-
+``grade-layout``, partition, first     routing    +24.1  0      9.8   40        0    17,632      69,085
+``grade-layout``, partition, first     sign-off   +27.5  0      9.9   40        0    17,632      69,085
+``grade-layout``, top, first           routing    +16.6  0      12.7  12        0    18,108      39,458
+``grade-layout``, flat, first          flat       +22.9  0      9.8   \-        \-   \-          \-
+``grade-layout``, partition, second    CTS        +26.2  0      12.0  \-        \-   17,602      \-
+``grade-layout``, partition, second    GRT        +25.8  0      12.1  68        \-   17,627      \-
+``grade-layout``, partition, second    routing    +31.7  0      11.1  68        0    17,627      68,169
+``grade-layout``, top, second          routing    +16.1  0      12.6  4         0    18,083      39,593
+``grade-layout``, flat, second         flat       +31.8  0      11.1  \-        \-   \-          \-
+``grade-layout``, 1.35 GHz synthesis   routing    +22.5  0      11.5  103       0    17,560      67,663
+``grade-layout``, repair to 5 ps       routing    +26.1  0      9.5   72        0    17,615      67,971
+``grade-signoff``, partition           sign-off   +33.6  0      10.4  68        0    17,627      68,169
+``grade-signoff``, top                 sign-off   @TS@   0      @TH@  4         0    18,083      39,593
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
-From the clock tree on, setup is read at SS and hold at FF with the built
-tree, and overflow is the count of tracks over the router's adjusted
+Rows named ``grade-`` are timed at the 1.45 GHz grade's 689.6 ps, the
+others at 740.7 ps. From the clock tree on, setup is read at SS and hold at
+FF with the built tree, and overflow is the count of tracks over the router's adjusted
 capacity after global routing and its repairs. Area is that of the cells
 and the SRAMs. Synthesis counts the SRAMs among its cells and times without
 placement buffers, and placement counts standard cells without taps (and
