@@ -61,8 +61,10 @@ What each reset does
   (``RUN`` = 0 in the core), the symbol buffer is empty, the store is marked
   for clearing, and any window in progress is discarded.
 * ``smp_ready`` and ``seq_tready`` are low from the second ``clk`` edge after
-  ``rst_n`` falls until 4 ``clk`` cycles after the synchronized reset
+  ``rst_n`` falls until 5 ``clk`` cycles after the synchronized reset
   releases.
+* Position tracking starts afresh, so the first antenna-symbol accepted after
+  the reset opens no window.
 * The report FIFO is emptied on both sides. ``FIFO_LEVEL`` reads 0 once the
   reset has reached the ``hclk`` side.
 * The configuration handshake and the status handshake are abandoned on both
@@ -86,7 +88,12 @@ What each reset does
   configuration, now the reset values, so a running core receives ``RUN`` = 0
   and stops after its current antenna-symbol. The partial window is
   discarded.
+* A window whose report write-out meets ``hresetn``, or that closes while
+  ``hresetn`` is low, is written whole after the reset or not at all, and one
+  not written may be counted as dropped.
 * The core's counters and the store are not reset.
+* The stream ports and the sequence loader are not affected, so a packet in
+  progress loads whole.
 
 Both resets together give the power-on state.
 
@@ -111,11 +118,9 @@ The AHB port follows AHB-Lite with these rules at reset.
 Streams
 ~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset:
-``smp_ready`` and ``seq_tready`` are low from the second ``clk`` edge after
-``rst_n`` falls (or after the core sees ``hresetn``; the stream ports are not
-affected by ``hresetn``) until the core is out of reset. A beat offered in the
-first cycle in which ``smp_ready`` is high is accepted normally.
+No port accepts a transfer while the logic behind it is in reset (see What
+each reset does). A beat offered in the first cycle in which ``smp_ready`` is
+high is accepted normally.
 
 Top ports
 ---------
@@ -175,8 +180,10 @@ dropped antenna-symbol has no other effect. An antenna-symbol that is not
 dropped is called accepted.
 
 While the core is stopped (``RUN`` = 0 in the core, or a ``RUN`` rise still
-waiting or clearing the store) beats are accepted and discarded, with
+waiting or clearing the store) beats are taken and discarded, with
 ``smp_ready`` high, so the uplink is never stalled by a stopped detector.
+Dropped antenna-symbols are counted in ``DROP_COUNT`` also while the core is
+stopped.
 While running, ``smp_ready`` is low only when both symbol buffer halves hold
 an antenna-symbol not yet fully replayed, during a window close, or while a
 new window waits for the drain (see Window close).
@@ -227,14 +234,16 @@ address     name                 type  reset     fields
 ``0x034``   ``REPORT_HI``        RO    0         bits 63:32 of the oldest entry; the read removes the entry
 ==========  ===================  ====  ========  ===========================================
 
-A write of 0 to ``WIN_LEN`` stores 1, and a write above 64 stores 64.
+A write whose bits 6:0 are 0 stores 1 in ``WIN_LEN``, and one whose bits 6:0
+are above 64 stores 64.
 
 ``irq`` is ``IRQ_EN`` and "report available" (``FIFO_LEVEL`` > 0), from a
 register in the ``hclk`` domain.
 
 ``CORE_STATUS``, ``DROP_COUNT`` and ``WINDOW_COUNT`` are copies that the
 core sends continuously through the status handshake, so they lag the core by
-up to about 20 ``hclk`` cycles.
+up to about 20 ``hclk`` cycles. ``CORE_STATUS`` bit 3 can be low for a few
+cycles between a drain and a close that waits for it.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -249,7 +258,9 @@ a close request that the next transfer carries, once. In the core,
 ``WIN_LEN``, ``SCALE`` and ``THRESH`` take effect at the next window start,
 ``RUN`` as described under Run control, and a close request closes the
 current window if the core is running and a window has started (it is
-ignored otherwise).
+ignored otherwise). When a transfer carries a ``RUN`` fall and a close
+request, the fall is applied first, so the open window is discarded and the
+request ignored.
 
 Report FIFO
 ~~~~~~~~~~~
@@ -318,11 +329,16 @@ the first position decrease, see Run control) and at each close. It latches
 ``WIN_LEN``, ``SCALE`` and ``THRESH`` when it opens and uses them for every
 update, its close and its report.
 
-A window closes when an accepted antenna-symbol arrives whose position is
-lower than that of the previous accepted antenna-symbol, or on a close
-request. The antenna-symbol that caused the close is the first of the next
-window. At the close every update of the window is complete, the floor sums
-of all candidates are taken and cleared, and the store is drained.
+A window closes when the core replays an accepted antenna-symbol whose
+position is lower than that of the previous accepted antenna-symbol, or on a
+close request. The replay can come up to about two drains after the sample
+port took the antenna-symbol, because two antenna-symbols can wait in the
+symbol buffer and a replay waits for the previous window's drain. A close
+request, a ``RUN`` fall or a configuration that reaches the core in that time
+acts as if it had come before the antenna-symbol. The antenna-symbol that
+caused the close is the first of the next window. At the close every update
+of the window is complete, the floor sums of all candidates are taken and
+cleared, and the store is drained.
 
 Report
 ~~~~~~
@@ -357,6 +373,13 @@ The dropped count and the overflow flag go into the next end-of-window record
 that is written, whether its window is complete or dropped, and the count
 then returns to 0. The window number increments for every closed window,
 written or not.
+
+A window's first record is written at most about 3,200 + 104 x ``W`` ``clk``
+cycles after its close, or after its close request reaches the core, and
+later when the close waits for the previous window's drain. The 96 floors are
+divided at 30 cycles each, every position below ``W`` takes 104 cycles for
+its 96 metrics, and a close request waits for the pass in progress (72 cycles
+at most).
 
 Run control
 ~~~~~~~~~~~
@@ -399,6 +422,8 @@ report FIFO full                             see Report: a window is written who
 configuration written while running          taken at the next window start, ``RUN`` at once
 ``REPORT_HI`` read while the core writes     the read removes the oldest entry, the write adds behind it
 close request while no window is open        ignored
+request before an antenna-symbol's replay    a close request, ``RUN`` fall or configuration that reaches the core before an accepted antenna-symbol is replayed is taken before it
+``RUN`` fall and close in one transfer       the fall is applied first, so the open window is discarded and the request ignored
 ===========================================  ==================================================================
 
 Partition ports
