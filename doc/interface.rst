@@ -112,7 +112,9 @@ The AHB port follows AHB-Lite with these rules at reset.
   after ``hresetn`` rises is held with ``ahb_hreadyout`` low until the port
   logic leaves reset, and is then performed. A transfer in its data phase when
   ``hresetn`` falls is cancelled: ``ahb_hreadyout`` is high one ``hclk`` edge
-  after the pin is seen low, and the transfer has no effect.
+  after the pin is seen low, and the transfer has no effect. A transfer takes
+  effect at the edge at which it completes, and no configuration transfer
+  leaves at an ``hclk`` edge at which the pin is low.
 * A transfer that the port has accepted is never performed twice.
 
 Streams

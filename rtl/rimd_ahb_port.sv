@@ -15,6 +15,7 @@ module rimd_ahb_port (
   output logic [31:0] ahb_hrdata,
 
   output logic        bus_valid,
+  output logic        bus_commit,
   output logic        bus_write,
   output logic [9:0]  bus_addr,
   output logic [31:0] bus_wdata,
@@ -23,6 +24,7 @@ module rimd_ahb_port (
 );
 
   logic        capture_valid_q;
+  logic        commit_q;
   logic        capture_write_q;
   logic [9:0]  capture_addr_q;
   logic        error_q;
@@ -35,8 +37,16 @@ module rimd_ahb_port (
 
   assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
-  // the access is made at the first edge with the port logic out of reset
-  assign bus_valid = capture_valid_q & host_rst_n;
+  // The access is made at the first edge with the port logic out of reset:
+  // read data and the response are taken there. Its effects (register writes,
+  // the removal of a report entry) are made at the next edge, at which the
+  // transfer completes, and only if the hresetn pin is high at both edges, so
+  // a transfer in its data phase when the pin falls has no effect.
+  assign bus_valid  = capture_valid_q & host_rst_n;
+  assign bus_commit = commit_q & hresetn;
+  // The address and direction hold until the next address phase is taken,
+  // and the write data holds to the end of the data phase, so both still
+  // belong to the transfer at the edge at which it takes effect.
   assign bus_write = capture_write_q;
   assign bus_addr  = capture_addr_q;
   assign bus_wdata = ahb_hwdata;
@@ -53,6 +63,11 @@ module rimd_ahb_port (
     end else if (bus_valid) begin
       capture_valid_q <= 1'b0;
     end
+  end
+
+  // one cycle after each access, cleared by the next edge
+  always_ff @(posedge hclk) begin
+    commit_q <= bus_valid & ~bus_error & hresetn;
   end
 
   always_ff @(posedge hclk) begin

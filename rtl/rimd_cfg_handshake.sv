@@ -1,5 +1,6 @@
 module rimd_cfg_handshake (
   input  logic       hclk,
+  input  logic       hresetn,
   input  logic       host_rst_n,
   input  logic       core_rst_in_host_n,
   input  logic       reg_run,
@@ -29,6 +30,7 @@ module rimd_cfg_handshake (
   logic       request_q;
   logic       acknowledge_sync;
   logic       in_flight;
+  logic       ready;
   logic       send;
 
   logic       hold_run_q;
@@ -54,8 +56,16 @@ module rimd_cfg_handshake (
     .q   (acknowledge_sync)
   );
 
+  // No transfer leaves at an hclk edge at which the hresetn pin is low. The
+  // pin falls at least one edge before host_rst_n does, so the last request
+  // toggle before a reset leads the host reset's copy into clk by at least one
+  // hclk period and the core always takes it (crossing table of the sign-off
+  // configuration). The held words load whenever a transfer is ready, pin or
+  // not, so a toggle that sees the pin differently from them still carries
+  // the register values.
   assign in_flight = request_q ^ acknowledge_sync;
-  assign send      = host_side_rst_n & pending_q & ~in_flight;
+  assign ready     = host_side_rst_n & pending_q & ~in_flight;
+  assign send      = ready & hresetn;
 
   // a reset leaves the whole configuration pending, so it is sent once both sides run
   always_ff @(posedge hclk) begin
@@ -74,7 +84,7 @@ module rimd_cfg_handshake (
 
   // held stable while in flight
   always_ff @(posedge hclk) begin
-    if (send) begin
+    if (ready) begin
       hold_run_q     <= reg_run;
       hold_win_len_q <= reg_win_len;
       hold_scale_q   <= reg_scale;
@@ -87,7 +97,7 @@ module rimd_cfg_handshake (
   always_ff @(posedge hclk) begin
     if (!host_side_rst_n) begin
       hold_close_q <= 1'b0;
-    end else if (send) begin
+    end else if (ready) begin
       hold_close_q <= close_q;
     end
   end

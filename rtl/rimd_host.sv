@@ -43,6 +43,7 @@ module rimd_host (
 );
 
   logic        bus_valid;
+  logic        bus_commit;
   logic        bus_write;
   logic [9:0]  bus_addr;
   logic [31:0] bus_wdata;
@@ -65,6 +66,7 @@ module rimd_host (
   logic        head_valid;
   logic [63:0] head_data;
   logic        fifo_pop;
+  logic        fifo_remove;
 
   logic        unused_test;
   logic        core_side_rst_n;
@@ -92,6 +94,7 @@ module rimd_host (
     .ahb_hresp     (ahb_hresp),
     .ahb_hrdata    (ahb_hrdata),
     .bus_valid     (bus_valid),
+    .bus_commit    (bus_commit),
     .bus_write     (bus_write),
     .bus_addr      (bus_addr),
     .bus_wdata     (bus_wdata),
@@ -104,6 +107,7 @@ module rimd_host (
     .host_rst_n         (host_rst_n),
     .core_rst_in_host_n (core_rst_in_host_n),
     .bus_valid          (bus_valid),
+    .bus_commit         (bus_commit),
     .bus_write          (bus_write),
     .bus_addr           (bus_addr),
     .bus_wdata          (bus_wdata),
@@ -123,11 +127,13 @@ module rimd_host (
     .head_valid         (head_valid),
     .head_data          (head_data),
     .fifo_pop           (fifo_pop),
+    .fifo_remove        (fifo_remove),
     .irq                (irq)
   );
 
   rimd_cfg_handshake u_cfg_handshake (
     .hclk               (hclk),
+    .hresetn            (hresetn),
     .host_rst_n         (host_rst_n),
     .core_rst_in_host_n (core_rst_in_host_n),
     .reg_run            (reg_run),
@@ -177,6 +183,7 @@ module rimd_host (
     .host_rst_n         (host_rst_n),
     .core_rst_in_host_n (core_rst_in_host_n),
     .fifo_pop           (fifo_pop),
+    .fifo_remove        (fifo_remove),
     .fifo_level         (fifo_level),
     .head_valid         (head_valid),
     .head_data          (head_data)

@@ -4,6 +4,7 @@ module rimd_host_regs (
   input  logic        core_rst_in_host_n,
 
   input  logic        bus_valid,
+  input  logic        bus_commit,
   input  logic        bus_write,
   input  logic [9:0]  bus_addr,
   input  logic [31:0] bus_wdata,
@@ -26,6 +27,7 @@ module rimd_host_regs (
   input  logic        head_valid,
   input  logic [63:0] head_data,
   output logic        fifo_pop,
+  output logic        fifo_remove,
 
   output logic        irq
 );
@@ -52,6 +54,7 @@ module rimd_host_regs (
   logic       read_ok;
   logic       irq_en_q;
   logic       irq_q;
+  logic       pop_q;
   logic [6:0] win_len_field;
   logic [6:0] win_len_value;
   logic       unused_bits;
@@ -70,7 +73,9 @@ module rimd_host_regs (
     end
   end
 
-  assign write_ok = bus_valid & ~bus_error & bus_write;
+  // A write takes effect when the transfer completes (bus_commit), which the
+  // port gives only for an access without an error response.
+  assign write_ok = bus_commit & bus_write;
   assign read_ok  = bus_valid & ~bus_error & ~bus_write;
 
   // writes
@@ -130,14 +135,24 @@ module rimd_host_regs (
     endcase
   end
 
+  // A REPORT_HI read moves the head register on at the access, so that the
+  // next entry is ready for the next read, and removes the entry when the
+  // transfer completes; the head of a cancelled read is emptied by the reset.
   assign fifo_pop = read_ok & (bus_addr == ADDR_REPORT_HI) & head_valid;
+
+  always_ff @(posedge hclk) begin
+    pop_q <= fifo_pop;
+  end
+
+  assign fifo_remove = pop_q & bus_commit;
 
   // interrupt
   always_ff @(posedge hclk) begin
     if (!host_rst_n) begin
       irq_q <= 1'b0;
     end else begin
-      irq_q <= irq_en_q & (fifo_level != 7'd0);
+      // the level counts an entry until its removal, which it leaves this edge
+      irq_q <= irq_en_q & (fifo_level != 7'd0) & ~(fifo_remove & (fifo_level == 7'd1));
     end
   end
 

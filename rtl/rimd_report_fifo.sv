@@ -10,6 +10,7 @@ module rimd_report_fifo (
   input  logic        host_rst_n,
   input  logic        core_rst_in_host_n,
   input  logic        fifo_pop,
+  input  logic        fifo_remove,
   output logic [6:0]  fifo_level,
   output logic        head_valid,
   output logic [63:0] head_data
@@ -153,7 +154,10 @@ module rimd_report_fifo (
       in_flight_q  <= 1'b0;
       head_valid_q <= 1'b0;
     end else begin
-      if (fifo_pop) begin
+      // The head register moves on at the read (fifo_pop), and the entry is
+      // removed, for the level and the write side, when the read completes
+      // (fifo_remove), one cycle later.
+      if (fifo_remove) begin
         pop_ptr_q  <= pop_ptr_next;
         pop_gray_q <= pop_ptr_next ^ (pop_ptr_next >> 1);
       end

@@ -98,6 +98,13 @@ modes = ["func"]
 reason = "the captured-valid flop is cleared at every hclk edge at which the hresetn pin is low; a release close to an edge only decides whether the first address phase is taken, and the port holds that transfer with hreadyout low until its logic is out of reset"
 
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_host.u_ahb_port.commit_q*", "u_host.u_regs.reg_*", "u_host.u_regs.irq_en_q*", "u_host.u_regs.irq_q*", "u_host.u_cfg_handshake.pending_q*", "u_host.u_cfg_handshake.close_q*", "u_host.u_cfg_handshake.request_q*", "u_host.u_report_fifo.pop_ptr_q*", "u_host.u_report_fifo.pop_gray_q*"]
+modes = ["func"]
+reason = "a transfer takes effect at the hclk edge at which it completes only if the hresetn pin is high there and at the access edge, and no configuration transfer leaves at an edge at which the pin is low; where the pin falls close to an edge each flop may see it high or low, which is harmless because host_rst_n resets all of them two edges later, the Gray read pointer moves by one bit, the held configuration words load without the pin, and a request toggle that leaves still leads the host reset's copy into clk (see the configuration handshake)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
@@ -114,7 +121,7 @@ reason = "scan data is ignored while scan_en is held low in functional operation
 scheme = "synchroniser"
 from = ["u_host.u_cfg_handshake.request_q*", "u_host.u_cfg_handshake.seen_q*"]
 modes = ["func"]
-reason = "configuration handshake: request toggle from hclk into clk, acknowledge back into hclk"
+reason = "configuration handshake: request toggle from hclk into clk, acknowledge back into hclk; no toggle leaves at an hclk edge at which the hresetn pin is low and host_rst_n falls two edges after the pin is first seen low, so the last toggle before hresetn reaches u_request_sync ahead of host_rst_n at u_host_in_core_sync by one hclk period less the one clk period that bounds each crossing, which is two clk periods, and the core takes it before the reset copy reaches its side of the handshake, even when a first stage resolves late"
 
 [[crossing]]
 scheme = "qualified"

@@ -162,6 +162,8 @@ module rimd_host_unit_tb;
     if (ahb_hresp) resp = 1'b1;
     rdata = ahb_hrdata;
     wait_states = cycles;
+    // the write data holds through the edge that completes the transfer
+    #0.1;
     ahb_hwdata = 32'h0;
   endtask
 
