@@ -51,6 +51,22 @@ bench:
 	  ( $(call sim_cmd,$(BENCH_LIST),$(BENCH_TOP),$(SEED),+test=$$test +seed=$(SEED),$(BUILD)/bench/$$test.log) ) || exit 1; \
 	done
 
+# unit benches of the host, each run name:list:top:test
+UNIT_RUNS := host:host_files:rimd_host_unit_tb:unit \
+	host_reset_case1:host_reset_files:rimd_host_reset_tb:case1 \
+	host_reset_case2:host_reset_files:rimd_host_reset_tb:case2 \
+	host_reset_control:host_reset_files:rimd_host_reset_tb:control
+
+.PHONY: unit
+unit:
+	@mkdir -p $(BUILD)/unit
+	@for run in $(UNIT_RUNS); do \
+	  set -- $$(echo $$run | tr ':' ' '); \
+	  echo "unit $$1"; \
+	  ( $(call sim_cmd,tests/unit/$$2.f,$$3,$(SEED),+test=$$4 +seed=$(SEED),$(BUILD)/unit/$$1.log) ) || exit 1; \
+	  grep -q '^BENCH PASS\|^PASS rimd_host unit' $(BUILD)/unit/$$1.log || { echo "unit $$1: no pass line"; exit 1; }; \
+	done
+
 # levels
 #
 # Every level L has designs/L.json, constraints/L.func.sdc and L.shift.sdc,
@@ -444,7 +460,7 @@ $(foreach level,$(LEVELS),$(eval check-route-$(level): $(BUILD)/$(level)/route.d
 # layout, the floorplan and Vt checks, the equivalence proof and the route
 # bars. The top needs the routed partition's views.
 .PHONY: ci $(addprefix ci-,$(LEVELS))
-ci: lint check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS)) \
+ci: lint unit check-selftest check-xcheck check-xcheck-selftest $(addprefix ci-,$(LEVELS)) \
 	check-scan-corr check-scan-top check-scan-selftest ci-eco ci-f145
 
 # the 1.45 GHz grade: its SDC, the bad cases of its scripts, and sign-off's
