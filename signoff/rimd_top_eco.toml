@@ -286,11 +286,10 @@ sources.VSS = [
 start = "build/rimd_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 # the cells of the old compressor cones, which the ECO leaves without a load,
-# by their names in the release 1.1 base top layout (the ECO's instance
-# report, eco_instances.rpt, lists them as removed); a rebuilt base layout
-# names them anew, and release 1.0's were _44332_ to _44345_, _44417_ and
-# remap8035
-except = ["_44292_", "_44293_", "_44297_", "_44298_", "_44299_", "_44300_", "_44301_", "_44302_", "_44303_", "_44304_", "_44305_", "_44377_", "remap8010"]
+# by their names in the base top layout (the ECO's instance report,
+# eco_instances.rpt, lists them as removed); a rebuilt base layout names them
+# anew, and make check-frozen-eco compares the two lists
+except = ["_44318_", "_44320_", "_44321_", "_44322_", "_44323_", "_44324_", "_44325_", "_44326_", "_44327_", "_44328_", "_44330_", "_44335_", "_44336_", "remap7565", "remap7576"]
 reason = "the ECO revision is built on the routed base top: its ports, pin shapes, pin order and outline are the SoC's, and no cell of the base may move; the excepted cells fed only the old inputs of c_sum_q[4], c_carry_q[5], d_generate_q[0] and d_propagate_q[0] and are removed with them"
 
 [[goal]]
