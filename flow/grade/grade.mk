@@ -19,7 +19,7 @@ define GRADE_RULES
 $(1)_SIGNOFF := signoff/$(1)_$(GRADE).toml
 $(1)_SDC := $(BUILD)/constraints/$(1).func.sdc
 $(1)_CONFIG := flow/grade/$(1).mk
-$(1)_GRADE_FILES := flow/grade/$(1).mk
+$(1)_GRADE_FILES := flow/grade/$(1).mk $(wildcard flow/grade/$(1)_*.tcl)
 $(1)_ORFS_VARS := BUILD=$(ROOT)/$(BUILD) GRADE=$(GRADE)
 
 $(BUILD)/constraints/$(1).func.sdc: constraints/$(1).func.sdc signoff/$(1)_$(GRADE).toml \

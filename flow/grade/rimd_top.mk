@@ -11,3 +11,7 @@ export LEVEL_SDC = $(SDC_FILE)
 # mean arrival, and one of them missed by 10.5 ps at 689.6 ps on release
 # 1.1's top, so the tree and global-route repairs aim at the grade's 10 ps.
 export SETUP_SLACK_MARGIN = 10
+
+# Setup repair at placement can remove the input buffer of a port, which
+# sign-off wants at every port, so the grade's placement hook puts one back.
+export POST_DETAIL_PLACE_TCL = $(RIMD_ROOT)/flow/grade/rimd_top_detail_place.tcl
