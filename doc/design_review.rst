@@ -137,8 +137,11 @@ Second review
      - high
      - The captured-valid flip-flop is cleared at every ``hclk`` edge at
        which the ``hresetn`` pin is low, which also drives
-       ``ahb_hreadyout`` high.
-     - runs ``reset_host`` and ``reset_min``
+       ``ahb_hreadyout`` high. A transfer takes effect at the edge at which
+       it completes, only with the pin high there and at its access, and
+       no configuration transfer leaves at an edge at which the pin is low.
+     - runs ``reset_host`` and ``reset_min``, the host's unit bench
+       ``rimd_host_reset_tb``
    * - S3
      - After a reset of one domain alone the host registers and the core's
        configuration disagreed.

@@ -306,7 +306,9 @@ RTL freeze
 The RTL is frozen as of commit fea0a10, whose last change made the drain
 receive FIFO's entries a packed array so that the top's sign-off could read
 it. From then on an RTL change needs a reason from a report, a review or a
-failing test, and is recorded in ``runs/`` with that reason. The outlines are
+failing test, and is recorded in ``runs/`` with that reason. One change has
+been made since, in the host, so that a transfer that ``hresetn`` cuts has no
+effect (commit e752ff1, run record ``hresetn-cut``). The outlines are
 frozen with it: 147.96 x 212.49 um for the partition and 631.30 x 315.65 um
 for the top.
 
