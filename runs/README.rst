@@ -114,7 +114,13 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``grade-layout``, 1.35 GHz synthesis   routing    +22.5  0      11.5  103       0    17,560      67,663
 ``grade-layout``, repair to 5 ps       routing    +26.1  0      9.5   72        0    17,615      67,971
 ``grade-signoff``, partition           sign-off   +33.6  0      10.4  68        0    17,627      68,169
-``grade-signoff``, top                 sign-off   @TS@   0      @TH@  4         0    18,083      39,593
+``grade-signoff``, top                 sign-off   +22.0  0      12.2  4         0    18,083      39,593
+``hresetn-cut``, top                   routing    +64.5  0      12.6  141       0    18,094      39,487
+``hresetn-cut``, grade top, first      routing    +36.3  0      14.1  67        0    18,080      \-
+``hresetn-cut``, grade top, buffer     routing    +39.6  0      14.6  2         0    18,093      39,472
+``release13-signoff``, partition       sign-off   +32.2  0      10.1  36        0    17,571      67,578
+``release13-signoff``, top             sign-off   +56.2  0      12.0  141       0    18,094      39,487
+``release13-signoff``, ECO partition   sign-off   +32.2  0      10.1  \-        0    17,573      67,599
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 Rows named ``grade-`` are timed at the 1.45 GHz grade's 689.6 ps, the
