@@ -45,8 +45,8 @@ top: whole sign-off                         02:27         104
 own checks                                  04:11         16
 ECO tree and layouts of both levels         04:27         4
 frozen exceptions, ECO partition sign-off   04:31         49
-ECO top: whole sign-off, ``-j 10``          05:20         not ended
-ECO revision's own checks                   \-            not run
+ECO top: whole sign-off, ``-j 10``          05:20         57
+ECO revision's own checks                   06:17         not ended
 ==========================================  ============  ==========
 
 Of release 1.1's make the same steps took 37, 86, 16, 2, 39 and 86
@@ -55,34 +55,37 @@ minutes on a machine that ran nothing else beside its first half hour.
 Verdicts
 --------
 
-The make's log was searched for ``FAIL``: the only one is the four-state check's bad case
+The make's log and the ECO top's sign-off log were searched for ``FAIL``:
+the only one is the four-state check's bad case
 (the bench without a reset), which must fail and did. The verdicts::
 
   SIGNOFF PASS rimd_corr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS rimd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
   SIGNOFF PASS rimd_corr_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS rimd_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ``record`` is not applicable in a run with ``--record``, which writes the
 figures instead of comparing them into ``runs/signoff.csv``. The kit has no
 antenna rules, and no ``[[fault]]`` or ``[[rebuilt]]`` entry is listed.
 The ``lock`` check passed at every level.
 
-=========================  ==============  ==============  ==============  ==============
-figure                     ``rimd_corr``   ``rimd_top``    ``rimd_corr``   release 1.1
-                                                           ECO             ``rimd_top``
-=========================  ==============  ==============  ==============  ==============
-setup at SS                +32.2 ps        +56.2 ps        +32.2 ps        +45.2 ps
-hold at FF, both modes     +10.1 ps        +12.0 ps        +10.1 ps        +13.3 ps
-``clock_latency_ns``       277.5 ps        513.3 ps        277.6 ps        523.0 ps
-``power_mw``               105.96          505.84          105.97          506.18
-``clock_power_mw``         7.70            6.08            7.71            5.94
-static IR drop             0.34%           1.80%           0.34%           1.80%
-placed cells               67,578          39,487          67,599          39,736
-mutants, control           100%            95%             100%            95%
-ECO instances              \-              \-              21 added,       \-
-                                                           0 moved
-DRC, router violations     0, 0            0, 0            0, 0            0, 0
-=========================  ==============  ==============  ==============  ==============
+=========================  ==============  ==============  ==============  ==============  ==============
+figure                     ``rimd_corr``   ``rimd_top``    ``rimd_corr``   ``rimd_top``    release 1.1
+                                                           ECO             ECO             ``rimd_top``
+=========================  ==============  ==============  ==============  ==============  ==============
+setup at SS                +32.2 ps        +56.2 ps        +32.2 ps        +56.2 ps        +45.2 ps
+hold at FF, both modes     +10.1 ps        +12.0 ps        +10.1 ps        +12.0 ps        +13.3 ps
+``clock_latency_ns``       277.5 ps        513.3 ps        277.6 ps        513.3 ps        523.0 ps
+``power_mw``               105.96          505.84          105.97          505.87          506.18
+``clock_power_mw``         7.70            6.08            7.71            6.08            5.94
+static IR drop             0.34%           1.80%           0.34%           1.80%           1.80%
+placed cells               67,578          39,487          67,599          39,496          39,736
+mutants, control           100%            95%             100%            95%             95%
+ECO instances              \-              \-              21 added,       24 added,       \-
+                                                           0 moved         0 moved,
+                                                                           15 removed
+DRC, router violations     0, 0            0, 0            0, 0            0, 0            0, 0
+=========================  ==============  ==============  ==============  ==============  ==============
 
 The partition's slacks, latency, cells and drop are release 1.1's, on the
 same layout; its power moved from 106.00 to 105.96 mW because the bench's
@@ -108,6 +111,10 @@ their aim of 3,000.
 Before the ECO sign-off, ``check-frozen-eco`` passed for both ECO
 configurations (0 excepted against 0 removed and 0 moved in the
 partition; 15 excepted against 15 removed and 0 moved at the top).
+``make eco-checks`` started in the run's folder after the ECO top's
+sign-off and had not ended when this record was written; on the same
+layouts it passed in the development build (``make eco``) and in the CI
+trial below.
 
 Development build and hand-off
 ------------------------------
@@ -127,7 +134,7 @@ Not done here
 -------------
 
 The run's log is not in the project; its status lines are in the excerpts
-of ``runs/signoff/``, which now come from this run for the partition, the
-top and the ECO partition. ``make handoff`` was not run in this run's
+of ``runs/signoff/``, which now come from this run for all four
+configurations. ``make handoff`` was not run in this run's
 folder. The 1.45 GHz grade is not part of this make and is not signed off
 on the release's RTL (run record ``hresetn-cut``).

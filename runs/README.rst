@@ -121,6 +121,7 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``release13-signoff``, partition       sign-off   +32.2  0      10.1  36        0    17,571      67,578
 ``release13-signoff``, top             sign-off   +56.2  0      12.0  141       0    18,094      39,487
 ``release13-signoff``, ECO partition   sign-off   +32.2  0      10.1  \-        0    17,573      67,599
+``release13-signoff``, ECO top         sign-off   +56.2  0      12.0  \-        0    \-          39,496
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
 Rows named ``grade-`` are timed at the 1.45 GHz grade's 689.6 ps, the

@@ -63,23 +63,23 @@ rimd_top,synth_cells,28171
 rimd_top,timed_endpoints,55928
 rimd_top,wire_length_um,686451
 rimd_top_eco,bench_antenna_symbol_cycles,216
-rimd_top_eco,bench_cycles,67901
+rimd_top_eco,bench_cycles,67970
 rimd_top_eco,bench_window_close_cycles,2995
-rimd_top_eco,cell_area_um2,6512.16
+rimd_top_eco,cell_area_um2,6499.98
 rimd_top_eco,core_area_um2,60299.2
 rimd_top_eco,die_area_um2,199270
 rimd_top_eco,eco_instances,24
-rimd_top_eco,excepted_endpoints,560
+rimd_top_eco,excepted_endpoints,724
 rimd_top_eco,exceptions,20
-rimd_top_eco,hold_slack_ns,0.01329
+rimd_top_eco,hold_slack_ns,0.012007
 rimd_top_eco,max_delays_ns,10.7407
 rimd_top_eco,period_ns,0.7407
-rimd_top_eco,power_mw,506.204
-rimd_top_eco,setup_slack_ns,0.045168
+rimd_top_eco,power_mw,505.867
+rimd_top_eco,setup_slack_ns,0.05623
 rimd_top_eco,symbol_cycles,41518.8
-rimd_top_eco,synth_cells,28151
-rimd_top_eco,timed_endpoints,55920
-rimd_top_eco,wire_length_um,697689
+rimd_top_eco,synth_cells,28155
+rimd_top_eco,timed_endpoints,55928
+rimd_top_eco,wire_length_um,686487
 rimd_top_f145,bench_antenna_symbol_cycles,216
 rimd_top_f145,bench_cycles,67901
 rimd_top_f145,bench_window_close_cycles,2995
