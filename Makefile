@@ -51,11 +51,15 @@ bench:
 	  ( $(call sim_cmd,$(BENCH_LIST),$(BENCH_TOP),$(SEED),+test=$$test +seed=$(SEED),$(BUILD)/bench/$$test.log) ) || exit 1; \
 	done
 
-# unit benches of the host, each run name:list:top:test
+# unit benches, each run name:list:top:test
 UNIT_RUNS := host:host_files:rimd_host_unit_tb:unit \
 	host_reset_case1:host_reset_files:rimd_host_reset_tb:case1 \
 	host_reset_case2:host_reset_files:rimd_host_reset_tb:case2 \
-	host_reset_control:host_reset_files:rimd_host_reset_tb:control
+	host_reset_control:host_reset_files:rimd_host_reset_tb:control \
+	host_reset_after:host_reset_files:rimd_host_reset_tb:after \
+	datapath_stream:datapath:rimd_datapath_tb:stream \
+	datapath_gaps:datapath:rimd_datapath_tb:gaps \
+	datapath_reset:datapath:rimd_datapath_tb:reset
 
 .PHONY: unit
 unit:

@@ -11,6 +11,7 @@ rtl/rimd_seq_loader.sv
 rtl/rimd_channel_stage.sv
 rtl/rimd_channel_mid.sv
 rtl/rimd_channel.sv
+rtl/rimd_drain_rx.sv
 rtl/rimd_top.sv
 tb/models/fakeram7_256x256.v
 tb/models/ICGx1_ASAP7_75t_R.v

@@ -33,81 +33,167 @@ module rimd_corr #(
   output logic [rimd_pkg::PART_CHAINS-1:0] scan_out
 );
 
-  // drain pace per position, later for the higher partitions
-  localparam int STEP = 6 + 2 * LANES;
+  localparam int GROUP = 3 * LANES;
+  localparam int POSITIONS = rimd_pkg::POSITIONS;
+  localparam int CREDITS = 8;
+  localparam int SETTLE = 6;
+  localparam int READ_CYCLES = 4;
   localparam int CLEAR_CYCLES = 150;
 
-  int  count;
-  bit  draining;
-  bit  clearing;
-  bit  in_pass;
+  typedef enum {DRAIN_IDLE, DRAIN_SETTLE, DRAIN_FLOORS, DRAIN_READ, DRAIN_METRICS} drain_phase_t;
 
-  assign dr_valid = 1'b0;
-  assign dr_kind  = 1'b0;
-  assign dr_cand  = '0;
-  assign dr_pos   = '0;
-  assign dr_value = '0;
+  drain_phase_t phase;
+  int           count;
+  int           credits;
+  int           index;
+  int           pos;
+  int           length;
+  int           drain_number;
+  bit           clearing;
+  bit           in_pass;
+  logic         sending;
+
   assign scan_out = '0;
+  assign sending  = ((phase == DRAIN_FLOORS) || (phase == DRAIN_METRICS)) && (credits != 0);
 
-  always_ff @(posedge clk) begin
+  function automatic void fail(string text);
+    $error("part %0d: %s", part_id, text);
+    rimd_datapath_tb.errors++;
+  endfunction
+
+  // pass and load checks
+  always @(posedge clk) begin
     if (!rst_n) begin
-      dr_progress <= 7'd64;
-      dr_busy     <= 1'b0;
-      draining    <= 1'b0;
-      clearing    <= 1'b0;
-      in_pass     <= 1'b0;
-      count       <= 0;
+      in_pass <= 1'b0;
     end else begin
       if (bc_valid & bc_first) begin
         in_pass <= 1'b1;
-        if (draining & (dr_progress <= {1'b0, bc_pos})) begin
-          $error("part %0d: pass at position %0d with drain progress %0d", part_id, bc_pos, dr_progress);
+        if ((phase != DRAIN_IDLE) && !clearing && (dr_progress <= {1'b0, bc_pos})) begin
+          fail($sformatf("pass at position %0d with drain progress %0d", bc_pos, dr_progress));
         end
         if (clearing) begin
-          $error("part %0d: pass during the clear", part_id);
+          fail("pass during the clear");
         end
       end
       if (bc_valid & bc_last) begin
         in_pass <= 1'b0;
       end
       if (ld_valid & (bc_valid | in_pass)) begin
-        $error("part %0d: bank write during a pass", part_id);
+        fail("bank write during a pass");
       end
-      if (cfg_clear) begin
-        if (dr_busy | in_pass | bc_valid) begin
-          $error("part %0d: clear while busy", part_id);
-        end
-        clearing <= 1'b1;
-        dr_busy  <= 1'b1;
-        count    <= CLEAR_CYCLES;
-      end else if (cfg_close) begin
-        if (dr_busy) begin
-          $error("part %0d: close during a drain", part_id);
-        end
-        if (in_pass & ~bc_last) begin
-          $error("part %0d: close inside a pass", part_id);
-        end
-        draining    <= 1'b1;
-        dr_busy     <= 1'b1;
-        dr_progress <= 7'd0;
-        count       <= STEP + 20 * int'(part_id);
-      end else if (clearing) begin
-        count <= count - 1;
-        if (count == 1) begin
-          clearing <= 1'b0;
-          dr_busy  <= 1'b0;
-        end
-      end else if (draining) begin
-        count <= count - 1;
-        if (count == 1) begin
-          count <= STEP;
-          if (dr_progress == 7'd64) begin
-            draining <= 1'b0;
-            dr_busy  <= 1'b0;
-          end else begin
-            dr_progress <= dr_progress + 7'd1;
+      if (cfg_clear & (dr_busy | in_pass | bc_valid)) begin
+        fail("clear while busy");
+      end
+      if (cfg_close & dr_busy) begin
+        fail("close during a drain");
+      end
+      if (cfg_close & in_pass & ~bc_last) begin
+        fail("close inside a pass");
+      end
+      if (credits > CREDITS) begin
+        fail($sformatf("%0d credits", credits));
+      end
+    end
+  end
+
+  // clear and drain
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase        <= DRAIN_IDLE;
+      dr_progress  <= 7'd64;
+      dr_busy      <= 1'b0;
+      clearing     <= 1'b0;
+      count        <= 0;
+      index        <= 0;
+      pos          <= 0;
+      length       <= 64;
+      drain_number <= 0;
+    end else begin
+      case (phase)
+        DRAIN_IDLE: begin
+          if (cfg_clear) begin
+            phase    <= DRAIN_SETTLE;
+            clearing <= 1'b1;
+            dr_busy  <= 1'b1;
+            count    <= CLEAR_CYCLES;
+          end else if (cfg_close) begin
+            phase        <= DRAIN_SETTLE;
+            dr_busy      <= 1'b1;
+            dr_progress  <= 7'd0;
+            count        <= SETTLE;
+            index        <= 0;
+            pos          <= 0;
+            length       <= int'(cfg_win_len);
+            drain_number <= drain_number + 1;
           end
         end
+        DRAIN_SETTLE: begin
+          count <= count - 1;
+          if (count == 1) begin
+            if (clearing) begin
+              phase    <= DRAIN_IDLE;
+              clearing <= 1'b0;
+              dr_busy  <= 1'b0;
+            end else begin
+              phase <= DRAIN_FLOORS;
+            end
+          end
+        end
+        DRAIN_READ: begin
+          count <= count - 1;
+          if (count == 1) begin
+            dr_progress <= 7'(pos + 1);
+            if (pos < length) begin
+              phase <= DRAIN_METRICS;
+            end else if (pos == POSITIONS - 1) begin
+              phase   <= DRAIN_IDLE;
+              dr_busy <= 1'b0;
+            end else begin
+              pos   <= pos + 1;
+              count <= READ_CYCLES;
+            end
+          end
+        end
+        default: begin
+          if (sending) begin
+            index <= (index == GROUP - 1) ? 0 : index + 1;
+            if (index == GROUP - 1) begin
+              if (phase == DRAIN_FLOORS) begin
+                phase <= DRAIN_READ;
+                count <= READ_CYCLES;
+              end else if (pos == POSITIONS - 1) begin
+                phase   <= DRAIN_IDLE;
+                dr_busy <= 1'b0;
+              end else begin
+                phase <= DRAIN_READ;
+                pos   <= pos + 1;
+                count <= READ_CYCLES;
+              end
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // items with credits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits  <= CREDITS;
+      dr_valid <= 1'b0;
+      dr_kind  <= 1'b0;
+      dr_cand  <= '0;
+      dr_pos   <= '0;
+      dr_value <= '0;
+    end else begin
+      credits  <= credits + int'(dr_credit) - int'(sending);
+      dr_valid <= sending;
+      if (sending) begin
+        dr_kind  <= phase == DRAIN_METRICS;
+        dr_cand  <= 7'(GROUP * int'(part_id) + index);
+        dr_pos   <= (phase == DRAIN_METRICS) ? 6'(pos) : 6'd0;
+        dr_value <= rimd_datapath_tb.drain_value(drain_number, phase == DRAIN_METRICS,
+                                                 GROUP * int'(part_id) + index, pos);
       end
     end
   end

@@ -112,6 +112,14 @@ module rimd_datapath_tb;
     return d;
   endfunction
 
+  // drain items of the partition models, read back by the decision model
+  function automatic logic [29:0] drain_value(int drain, bit metric, int cand, int pos);
+    if (metric) begin
+      return {6'd0, drain[4:0], cand[6:0], pos[5:0], 6'(cand + 3 * pos + drain)};
+    end
+    return {drain[11:0], 4'hF, cand[6:0], 7'(5 * cand + drain)};
+  endfunction
+
   // window model
   event_t  expect_q[$];
   load_t   load_q[$];
@@ -166,10 +174,9 @@ module rimd_datapath_tb;
 
   // Stimulus changes at the falling edge and checks sample there too, so
   // no simulator orders them against the design's rising edge. Valid is
-  // held high while symbols wait, unless +gap_percent=N takes it low
-  // before a beat with that chance.
+  // held high while symbols wait, except in the gaps test, which takes it
+  // low before a beat with a chance of 30 percent (+gap_percent=N).
   int gap_percent = 0;
-  initial void'($value$plusargs("gap_percent=%d", gap_percent));
 
   initial begin
     symbol_t s;
@@ -410,6 +417,15 @@ module rimd_datapath_tb;
   always @(negedge clk) begin
     if (dut.dec_start) begin
       starts++;
+      if ((expect_q.size() == 0) || (expect_q[0].kind != EV_CLOSE)) begin
+        $error("cycle %0d: decision start without a close", cycle);
+        errors++;
+      end else if ((int'(dut.dec_win_len) != expect_q[0].win_len)
+                   || (int'(dut.dec_thresh) != expect_q[0].thresh)) begin
+        $error("cycle %0d: decision start with length %0d threshold %h, expected %0d %h", cycle,
+               dut.dec_win_len, dut.dec_thresh, expect_q[0].win_len, expect_q[0].thresh);
+        errors++;
+      end
     end
     if (dut.g_part[0].pin_cfg_close) begin
       closes_at_pins++;
@@ -445,16 +461,39 @@ module rimd_datapath_tb;
     end
   endfunction
 
-  // ready low during reset and until four cycles after it
+  // stream ports closed from the second edge of a reset until five
+  // cycles after the core reset releases
+  int reset_edges = 0;
   int release_cycle = -1;
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
+  end
+
   always @(negedge clk) begin
     if (!dut.core_rst_n) begin
       release_cycle = -1;
     end else if (release_cycle < 0) begin
       release_cycle = cycle;
     end
-    if ((smp_ready || seq_tready) && ((release_cycle < 0) || (cycle < release_cycle + 4))) begin
+    if ((smp_ready || seq_tready)
+        && ((reset_edges >= 2) || !dut.core_rst_n || (cycle < release_cycle + 5))) begin
       $error("cycle %0d: stream ready in or right after reset", cycle);
+      errors++;
+    end
+  end
+
+  // no bank load while running, and beats taken while stopped
+  // Ingress decides ready two cycles ahead, so a stall is an error only
+  // from the third stopped cycle on.
+  int stopped_cycles = 0;
+  always @(negedge clk) begin
+    stopped_cycles = (dut.core_rst_n && dut.ports_open && !dut.st_running) ? stopped_cycles + 1 : 0;
+    if (seq_tready && dut.st_running) begin
+      $error("cycle %0d: sequence stream ready while running", cycle);
+      errors++;
+    end
+    if (!smp_ready && (stopped_cycles > 2)) begin
+      $error("cycle %0d: sample stream stalled while stopped", cycle);
       errors++;
     end
   end
@@ -467,13 +506,12 @@ module rimd_datapath_tb;
     end
   endtask
 
-  initial begin
-    int loader_seen_busy;
-    repeat (20) @(negedge clk);
-    rst_n   <= 1'b1;
-    hresetn <= 1'b1;
-    repeat (10) @(negedge clk);
+  task automatic wait_running();
+    while (!dut.st_running) @(negedge clk);
+    model_running = 1'b1;
+  endtask
 
+  task automatic run_stream();
     // bank loads while stopped, the last one across a rise of RUN
     send_packet(0, 9);
     send_packet(50, 9);
@@ -565,7 +603,81 @@ module rimd_datapath_tb;
     wait_stream_idle();
     wait_replay_done();
     expect_q.delete();
+  endtask
 
+  task automatic run_reset();
+    send_packet(12, 9);
+    cfg_run <= 1'b1;
+    wait_running();
+
+    // a window, then a close by a decrease with replays waiting behind it
+    send_symbol(0, 2);
+    window_of(0, 3, 3);
+    send_symbol(0, 0);
+    send_symbol(1, 5);
+    wait_stream_idle();
+    while (!dut.g_part[3].pin_dr_busy) @(negedge clk);
+    repeat (400) @(negedge clk);
+    if (dut.half_ready == 2'b00) begin
+      $error("no replay waiting at the reset");
+      errors++;
+    end
+
+    // core reset in the drain
+    rst_n <= 1'b0;
+    while (dut.core_rst_n) @(negedge clk);
+    model_running = 1'b0;
+    model_open = 1'b0;
+    model_prev_pos = -1;
+    expect_q.delete();
+    in_pass = 1'b0;
+    pass_slot = 0;
+    last_start = -1;
+    drops_sent = 0;
+    repeat (20) @(negedge clk);
+    rst_n <= 1'b1;
+
+    // the first symbol after the reset opens no window
+    wait_running();
+    send_symbol(0, 0);
+    send_symbol(1, 4, 70);
+    window_of(2, 1, 2);
+    window_of(1, 2, 3);
+    send_symbol(0, 0);
+    wait_stream_idle();
+    wait_replay_done();
+    cfg_run <= 1'b0;
+    model_running = 1'b0;
+    model_open = 1'b0;
+    repeat (50) @(negedge clk);
+  endtask
+
+  string test_name = "stream";
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "stream", "reset": gap_percent = 0;
+      "gaps": gap_percent = 30;
+      default: begin
+        $display("BENCH FAIL");
+        $error("no test %s", test_name);
+        $finish;
+      end
+    endcase
+    void'($value$plusargs("gap_percent=%d", gap_percent));
+    repeat (20) @(negedge clk);
+    rst_n   <= 1'b1;
+    hresetn <= 1'b1;
+    repeat (10) @(negedge clk);
+
+    if (test_name == "reset") begin
+      run_reset();
+    end else begin
+      run_stream();
+    end
+
+    while (dut.st_draining) @(negedge clk);
     repeat (3000) @(negedge clk);
     if (expect_q.size() != 0) begin
       $error("%0d expected events not seen, next kind %0d", expect_q.size(), expect_q[0].kind);
@@ -583,25 +695,36 @@ module rimd_datapath_tb;
       $error("%0d decision starts for %0d closes", starts, closes_at_pins);
       errors++;
     end
-    $display("beats at partition 0: %0d, closes: %0d", beats_seen, closes_at_pins);
-    $display("antenna-symbol cycles in a window: mean %0d.%02d min %0d max %0d over %0d",
-             steady_sum / steady_count, (100 * (steady_sum % steady_count)) / steady_count,
-             steady_min, steady_max, steady_count);
+    if ((test_name == "stream") && (steady_sum > 251 * steady_count)) begin
+      $error("antenna-symbol spacing in a window above 251 cycles");
+      errors++;
+    end
+    $display("beats at partition 0: %0d, closes: %0d, drain items: %0d", beats_seen, closes_at_pins,
+             dut.u_decision.items_q);
+    if (steady_count > 0) begin
+      $display("antenna-symbol cycles in a window: mean %0d.%02d min %0d max %0d over %0d",
+               steady_sum / steady_count, (100 * (steady_sum % steady_count)) / steady_count,
+               steady_min, steady_max, steady_count);
+    end
     foreach (close_gaps[i]) begin
       $display("first antenna-symbol after a close: %0d cycles after the previous one", close_gaps[i]);
     end
     $display("last beat at the pins to first beat at a partition: %0d cycles", idle_latency);
-    $display("close at the partition pins to the next first beat: %0d cycles", reopen_latency);
+    if (reopen_latency >= 0) begin
+      $display("close at the partition pins to the next first beat: %0d cycles", reopen_latency);
+    end
     if (errors == 0) begin
-      $display("PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL: %0d errors", errors);
+      $display("BENCH FAIL");
+      $error("test %s failed with %0d errors", test_name, errors);
     end
     $finish;
   end
 
   initial begin
     #(740 * 200000);
+    $display("BENCH FAIL");
     $error("time-out");
     $finish;
   end

@@ -165,6 +165,18 @@ module rimd_host_reset_tb;
   realtime free_rise_time;
   realtime host_fall_time;
   realtime event_phase;
+  realtime access_time;
+  logic    pin_low_seen;
+  realtime pin_low_time;
+  logic    host_reset_seen;
+  logic    departure_late [2];
+  realtime departure_time [2];
+  int      late_sends;
+  realtime late_send_time;
+  int      late_arrivals;
+  realtime late_arrival_time;
+  realtime late_arrival_departure;
+  int      outcome_counts [string];
 
   task automatic fail(input string what);
     errors++;
@@ -209,7 +221,45 @@ module rimd_host_reset_tb;
       end
       free_rises++;
     end
+    if (stage >= ACCESSED && cfg_update && departure_late[dut.u_cfg_handshake.seen_q]) begin
+      if (late_arrivals == 0) begin
+        late_arrival_time      = $realtime;
+        late_arrival_departure = departure_time[dut.u_cfg_handshake.seen_q];
+      end
+      late_arrivals++;
+    end
     run_seen = cfg_run;
+  end
+
+  // host side watch
+  // A request toggle at an edge with the handshake out of reset is a transfer
+  // leaving, and one with it in reset is the reset clearing the flip-flop.
+  // Either is late from the edge at which the pin is seen low until the host
+  // reset has been released, since the core would take it for a transfer.
+  // Both are filed under the value they leave on the request line and matched
+  // to the value the core takes, since the reset's toggle can follow a
+  // transfer before the core has taken it.
+  always @(posedge hclk) begin
+    logic request_was;
+    logic request_now;
+    logic host_ran;
+    request_was = dut.u_cfg_handshake.request_q;
+    host_ran = host_rst_n & core_rst_in_host_n;
+    if (stage >= ACCESSED && !hresetn && !pin_low_seen) begin
+      pin_low_seen = 1'b1;
+      pin_low_time = $realtime;
+    end
+    if (stage >= ACCESSED && !host_ran) host_reset_seen = 1'b1;
+    #0.05;
+    request_now = dut.u_cfg_handshake.request_q;
+    if (stage >= ACCESSED && request_now !== request_was) begin
+      departure_time[request_now] = $realtime - 0.05;
+      departure_late[request_now] = pin_low_seen && !(host_reset_seen && host_ran);
+      if (departure_late[request_now] && host_ran) begin
+        if (late_sends == 0) late_send_time = departure_time[request_now];
+        late_sends++;
+      end
+    end
   end
 
   always @(posedge irq) begin
@@ -292,6 +342,20 @@ module rimd_host_reset_tb;
     rpt_wr_en   = 1'b0;
   endtask
 
+  function automatic int edge_index(input realtime at);
+    return int'((at - access_time) / (2.0 * HCLK_HALF));
+  endfunction
+
+  // what the core saw of the CTRL write of 3
+  function automatic string write_outcome();
+    if (stray_updates == 0 && closes == 0 && run_rises == 0) return "none";
+    if (stray_updates == 1 && stray_run === 1'b1 && stray_close === 1'b1 && stray_win_len === 7'd17
+        && stray_scale === 5'd3 && stray_thresh === 8'hA5 && closes == 1 && run_rises == 1)
+      return "all";
+    return $sformatf("part (%0d transfers before the reset, the first with run %0d close %0d, %0d close requests, %0d run rises)",
+                     stray_updates, stray_run, stray_close, closes, run_rises);
+  endfunction
+
   function automatic logic [63:0] entry(input int n);
     return {32'hA500_0000 + 32'(n), 32'h1234_0000 + 32'(n)};
   endfunction
@@ -353,6 +417,7 @@ module rimd_host_reset_tb;
     ahb_haddr  = addr;
     @(posedge hclk);
     if (!ahb_hreadyout) fail("hreadyout low at the address phase");
+    access_time = $realtime;
     free_at_access = rpt_free;
     stage = ACCESSED;
     #0.1;
@@ -399,9 +464,11 @@ module rimd_host_reset_tb;
     logic write;
     logic [11:0] addr;
     logic [31:0] wdata;
+    string expected;
+    string outcome;
 
     errors_before = errors;
-    context_text = $sformatf("%s %s delay %0d ps step %0d", test, variant, delay_ps, step);
+    context_text = $sformatf("%s %s fall after E%0d delay %0d ps step %0d", test, variant, fall_cycle, delay_ps, step);
     control = (test == "control");
     run_before = (variant != "ctrl");
     write = (variant != "report_hi");
@@ -415,6 +482,11 @@ module rimd_host_reset_tb;
     run_rises = 0;
     irq_rises = 0;
     free_rises = 0;
+    pin_low_seen = 1'b0;
+    host_reset_seen = 1'b0;
+    departure_late = '{1'b0, 1'b0};
+    late_sends = 0;
+    late_arrivals = 0;
     reset_delay = delay_ps / 1000.0;
 
     // power-on reset
@@ -445,8 +517,8 @@ module rimd_host_reset_tb;
     // the transfer and the reset
     set_phase((phase_ps | 1) / 1000.0);
     transfer_with_reset(write, addr, wdata, fall_cycle);
-    context_text = $sformatf("%s %s delay %0d ps phase %0d ps", test, variant, delay_ps,
-                             int'(event_phase * 1000.0));
+    context_text = $sformatf("%s %s fall after E%0d delay %0d ps phase %0d ps", test, variant, fall_cycle,
+                             delay_ps, int'(event_phase * 1000.0));
 
     // resent transfer
     cycles = 0;
@@ -458,7 +530,19 @@ module rimd_host_reset_tb;
     stage = SETTLED;
 
     // effects of the transfer
-    if (control && variant == "ctrl") begin
+    if (test == "after") begin
+      if (late_sends != 0)
+        fail($sformatf("transfer left at E%0d with the pin seen low at E%0d (%0d in all), expected none before the reset",
+                       edge_index(late_send_time), edge_index(pin_low_time), late_sends));
+      if (late_arrivals != 0)
+        fail($sformatf("transfer that left at E%0d, with the pin seen low at E%0d, reached clk at %t (%0d in all), expected none",
+                       edge_index(late_arrival_departure), edge_index(pin_low_time), late_arrival_time, late_arrivals));
+      expected = (fall_cycle >= 3) ? "all" : "none";
+      outcome = write_outcome();
+      outcome_counts[outcome]++;
+      if (outcome != expected)
+        fail($sformatf("core saw %s of the CTRL write, expected %s", outcome, expected));
+    end else if (control && variant == "ctrl") begin
       if (stray_updates != 1 || stray_run !== 1'b1 || stray_close !== 1'b1)
         fail($sformatf("transfers before the host reset reached clk %0d, first with run %0d close %0d, expected one with run 1 close 1",
                        stray_updates, stray_run, stray_close));
@@ -526,15 +610,18 @@ module rimd_host_reset_tb;
   initial begin
     string test;
     string only_variant;
-    string variants [3];
+    string variants [$];
     int delays [$];
     int delay_ps;
     int steps;
-    int fall_cycle;
+    int fall_cycles [$];
     int step_ps;
     int trials;
+    int outcome_trials;
     int failed_phases [$];
     string phases_text;
+    string falls_text;
+    string outcomes_text;
     logic failed;
     realtime first_rise;
 
@@ -547,15 +634,18 @@ module rimd_host_reset_tb;
     void'($value$plusargs("steps=%d", steps));
     if ($value$plusargs("delay=%d", delay_ps)) delays.push_back(delay_ps);
     else delays = '{0, 50, 250};
-    variants = '{"ctrl", "irq_en", "report_hi"};
+    variants = (test == "after") ? '{"ctrl"} : '{"ctrl", "irq_en", "report_hi"};
     context_text = test;
 
     // The control's pin falls after E3, when a configuration write has also
-    // left in a transfer.
+    // left in a transfer. The CTRL write of after completes at E2 and the
+    // transfer leaves at E3 unless the pin is low there, so the core sees none
+    // of it with the pin falling after E2 and all of it after E3 or E4.
     case (test)
-      "case1":   fall_cycle = 0;
-      "case2":   fall_cycle = 1;
-      "control": fall_cycle = 3;
+      "case1":   fall_cycles = '{0};
+      "case2":   fall_cycles = '{1};
+      "control": fall_cycles = '{3};
+      "after":   fall_cycles = '{3, 2, 4};
       default: begin
         fail($sformatf("no test %s", test));
         $display("BENCH FAIL");
@@ -579,23 +669,44 @@ module rimd_host_reset_tb;
     @(posedge clk);
     clk_period = $realtime - first_rise;
     step_ps = int'(clk_period * 1000.0) / steps;
-    $display("INFO test %s, fall after E%0d, clk %0d ps, %0d phase steps of %0d ps", test, fall_cycle,
+    falls_text = "";
+    foreach (fall_cycles[f]) falls_text = {falls_text, f == 0 ? "" : ", ", $sformatf("E%0d", fall_cycles[f])};
+    $display("INFO test %s, fall after %s, clk %0d ps, %0d phase steps of %0d ps", test, falls_text,
              int'(clk_period * 1000.0), steps, step_ps);
 
     trials = 0;
-    foreach (variants[v]) begin
-      if (only_variant != "" && only_variant != variants[v]) continue;
-      foreach (delays[d]) begin
-        failed_phases.delete();
-        for (int step = 0; step < steps; step++) begin
-          run_trial(test, fall_cycle, variants[v], delays[d], step, 11 + step * step_ps, failed);
-          if (failed) failed_phases.push_back(int'(event_phase * 1000.0));
-          trials++;
+    foreach (fall_cycles[f]) begin
+      outcome_counts.delete();
+      foreach (variants[v]) begin
+        if (only_variant != "" && only_variant != variants[v]) continue;
+        foreach (delays[d]) begin
+          failed_phases.delete();
+          for (int step = 0; step < steps; step++) begin
+            run_trial(test, fall_cycles[f], variants[v], delays[d], step, 11 + step * step_ps, failed);
+            if (failed) failed_phases.push_back(int'(event_phase * 1000.0));
+            trials++;
+          end
+          phases_text = "";
+          foreach (failed_phases[i]) phases_text = {phases_text, $sformatf(" %0d", failed_phases[i])};
+          $display("RESULT %s %s fall after E%0d delay %0d ps: %0d of %0d phases failed%s", test, variants[v],
+                   fall_cycles[f], delays[d], failed_phases.size(), steps,
+                   failed_phases.size() == 0 ? "" : {", phases in ps:", phases_text});
         end
-        phases_text = "";
-        foreach (failed_phases[i]) phases_text = {phases_text, $sformatf(" %0d", failed_phases[i])};
-        $display("RESULT %s %s delay %0d ps: %0d of %0d phases failed%s", test, variants[v], delays[d],
-                 failed_phases.size(), steps, failed_phases.size() == 0 ? "" : {", phases in ps:", phases_text});
+      end
+
+      // one outcome at every phase and delay
+      if (outcome_counts.num() != 0) begin
+        outcome_trials = 0;
+        foreach (outcome_counts[o]) outcome_trials += outcome_counts[o];
+        outcomes_text = "";
+        foreach (outcome_counts[o])
+          outcomes_text = {outcomes_text, outcomes_text == "" ? "" : ", ",
+                           $sformatf("%s of the CTRL write in %0d of %0d trials", o, outcome_counts[o], outcome_trials)};
+        $display("RESULT %s fall after E%0d: core saw %s", test, fall_cycles[f], outcomes_text);
+        if (outcome_counts.num() > 1) begin
+          context_text = $sformatf("%s fall after E%0d", test, fall_cycles[f]);
+          fail($sformatf("core saw %s, expected one outcome at every phase and delay", outcomes_text));
+        end
       end
     end
 
