@@ -46,7 +46,7 @@ own checks                                  04:11         16
 ECO tree and layouts of both levels         04:27         4
 frozen exceptions, ECO partition sign-off   04:31         49
 ECO top: whole sign-off, ``-j 10``          05:20         57
-ECO revision's own checks                   06:17         not ended
+ECO revision's own checks                   06:17         4
 ==========================================  ============  ==========
 
 Of release 1.1's make the same steps took 37, 86, 16, 2, 39 and 86
@@ -111,10 +111,11 @@ their aim of 3,000.
 Before the ECO sign-off, ``check-frozen-eco`` passed for both ECO
 configurations (0 excepted against 0 removed and 0 moved in the
 partition; 15 excepted against 15 removed and 0 moved at the top).
-``make eco-checks`` started in the run's folder after the ECO top's
-sign-off and had not ended when this record was written; on the same
-layouts it passed in the development build (``make eco``) and in the CI
-trial below.
+``make eco-checks`` ran in the run's folder after the ECO top's sign-off,
+from 06:17 to 06:21, and passed: both routed ECO netlists EQUIVALENT to the
+patched RTL, all 12 and 58 chains shifted, every ECO bench and cross run
+passed, the frozen exceptions passed, and each bad case failed as it
+must.
 
 Development build and hand-off
 ------------------------------
@@ -136,5 +137,5 @@ Not done here
 The run's log is not in the project; its status lines are in the excerpts
 of ``runs/signoff/``, which now come from this run for all four
 configurations. ``make handoff`` was not run in this run's
-folder. The 1.45 GHz grade is not part of this make and is not signed off
-on the release's RTL (run record ``hresetn-cut``).
+folder. The 1.45 GHz grade is not part of this make; it is signed off on
+the release's RTL in release 1.4 (run record ``release14-signoff``).

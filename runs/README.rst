@@ -122,10 +122,13 @@ run                                    stage      WNS    TNS    hold  overflow  
 ``release13-signoff``, top             sign-off   +56.2  0      12.0  141       0    18,094      39,487
 ``release13-signoff``, ECO partition   sign-off   +32.2  0      10.1  \-        0    17,573      67,599
 ``release13-signoff``, ECO top         sign-off   +56.2  0      12.0  \-        0    \-          39,496
+``release14-signoff``, partition       sign-off   +33.6  0      10.4  68        0    17,627      68,169
+``release14-signoff``, top             sign-off   +31.2  0      14.2  2         0    18,093      39,472
 =====================================  =========  =====  =====  ====  ========  ===  ==========  ======
 
-Rows named ``grade-`` are timed at the 1.45 GHz grade's 689.6 ps, the
-others at 740.7 ps. From the clock tree on, setup is read at SS and hold at
+Rows named ``grade-`` or ``release14-``, and the ``hresetn-cut`` rows of
+the grade top, are timed at the 1.45 GHz grade's 689.6 ps, the others at
+740.7 ps. From the clock tree on, setup is read at SS and hold at
 FF with the built tree, and overflow is the count of tracks over the router's adjusted
 capacity after global routing and its repairs. Area is that of the cells
 and the SRAMs. Synthesis counts the SRAMs among its cells and times without

@@ -31,7 +31,7 @@ rimd_corr_eco,synth_cells,59913
 rimd_corr_eco,timed_endpoints,64882
 rimd_corr_eco,wire_length_um,509717
 rimd_corr_f145,bench_antenna_symbol_cycles,216
-rimd_corr_f145,bench_cycles,67901
+rimd_corr_f145,bench_cycles,67970
 rimd_corr_f145,bench_window_close_cycles,2995
 rimd_corr_f145,cell_area_um2,11888.1
 rimd_corr_f145,core_area_um2,30587.4
@@ -40,7 +40,7 @@ rimd_corr_f145,excepted_endpoints,0
 rimd_corr_f145,exceptions,4
 rimd_corr_f145,hold_slack_ns,0.010371
 rimd_corr_f145,period_ns,0.6896
-rimd_corr_f145,power_mw,113.905
+rimd_corr_f145,power_mw,113.93
 rimd_corr_f145,setup_slack_ns,0.033555
 rimd_corr_f145,synth_cells,60548
 rimd_corr_f145,timed_endpoints,64878
@@ -81,19 +81,19 @@ rimd_top_eco,synth_cells,28155
 rimd_top_eco,timed_endpoints,55928
 rimd_top_eco,wire_length_um,686487
 rimd_top_f145,bench_antenna_symbol_cycles,216
-rimd_top_f145,bench_cycles,67901
+rimd_top_f145,bench_cycles,67970
 rimd_top_f145,bench_window_close_cycles,2995
-rimd_top_f145,cell_area_um2,6488.27
+rimd_top_f145,cell_area_um2,6497.74
 rimd_top_f145,core_area_um2,60299.2
 rimd_top_f145,die_area_um2,199270
-rimd_top_f145,excepted_endpoints,560
+rimd_top_f145,excepted_endpoints,724
 rimd_top_f145,exceptions,20
-rimd_top_f145,hold_slack_ns,0.012202
+rimd_top_f145,hold_slack_ns,0.014167
 rimd_top_f145,max_delays_ns,11.4303
 rimd_top_f145,period_ns,0.6896
-rimd_top_f145,power_mw,543.144
-rimd_top_f145,setup_slack_ns,0.022042
+rimd_top_f145,power_mw,543.755
+rimd_top_f145,setup_slack_ns,0.031162
 rimd_top_f145,symbol_cycles,41518.8
-rimd_top_f145,synth_cells,28206
-rimd_top_f145,timed_endpoints,55920
-rimd_top_f145,wire_length_um,701656
+rimd_top_f145,synth_cells,28168
+rimd_top_f145,timed_endpoints,55928
+rimd_top_f145,wire_length_um,693671
